@@ -1,0 +1,709 @@
+Chautauqua-DFE specification
+============================
+
+Chautauqua-DFE is the four-pair receive equalizer of the extender receiver.
+Every core cycle each cable pair delivers two 8-bit ADC samples. A lane
+partition equalizes one pair with a T/2 feed-forward equalizer (FFE), adds the
+far-end crosstalk correction from the crosstalk partition, slices the
+Tomlinson-Harashima precoded PAM-16 with a modulo slicer behind a 4-tap
+residual decision feedback equalizer (DFE), and writes one symbol with its
+erasure flag into a deskew FIFO every cycle. The top finds the alignment
+marker on every pair, holds back the early lanes until the markers line up,
+and frames one symbol per pair per cycle for the decoder (about 17 Gb/s raw).
+
+The design is built in ASAP7 and closes at 1.0625 GHz at SS, 0.63 V, 100 C.
+This document is the specification: the RTL, the reference model in
+``model/`` and the testbench are written from it, and where it fixes a number
+or a cycle, all three follow it exactly.
+
+Hierarchy and clocks
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents
+   * - ``lane``
+     - ``lane``
+     - ``u_lane0`` to ``u_lane3``
+     - FFE, slicer sum, residual DFE, LMS, error monitor, deskew FIFO, registers
+   * - ``crosstalk``
+     - ``crosstalk``
+     - ``u_crosstalk``
+     - 12 cross filters of 4 taps, joint LMS, registers
+   * - ``chautauqua``
+     - ``chautauqua``
+     - top
+     - AXI4-Lite slave, register bus, alignment search, framer
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Relation
+   * - ``core_clk``
+     - 941.176 ps (1.0625 GHz)
+     - ADC sample clock divided by two, one symbol per pair per cycle
+   * - ``cfg_clk``
+     - 1882.353 ps (531.25 MHz)
+     - rising edges on every second ``core_clk`` rising edge
+
+Both clocks enter on the west edge and are timed together. Every crossing
+between them is a timed path of one core cycle, so no synchronizer is used. A
+signal that crosses from the core domain into the ``cfg_clk`` domain is held
+for at least two core cycles so that a ``cfg_clk`` edge always sees it.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns
+and ``scan_en`` is high. There are no asynchronous clocks.
+
+Resets
+------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and synchronous to their own
+clock. Each is taken through two registers in the top. The internal core reset
+is asserted while either of the two core registers holds a zero, so it lasts at
+least two core cycles however short the pin pulse is, and the ``cfg_clk``
+domain always sees it. The core reset then passes through one register at
+each partition port and a fanout stage inside the partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What is reset
+     - What is left
+   * - ``core_rst_n`` alone
+     - the whole datapath of every partition, every core register (lane,
+       crosstalk and top), the register-bus master, the alignment search and
+       the framer
+     - the AXI4-Lite slave, the bridge state and the ``cfg_clk`` registers
+   * - ``cfg_rst_n`` alone
+     - the AXI4-Lite slave, the bridge and the ``cfg_clk`` registers
+     - every core register, the configuration and the traffic
+
+While the core is in reset, ``decoder_valid`` is low and the bridge holds
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, so no AXI
+transfer is accepted. An access that was already passed to the core when the
+core reset arrived ends with SLVERR (read data zero). A ``cfg_rst_n`` leaves an
+access in the core to finish; the bridge ignores its completion and holds
+``s_axi_awready`` and ``s_axi_arready`` low until the register-bus master,
+seen from the ``cfg_clk`` domain, is idle.
+
+Reset-release latency: the lane and crosstalk datapaths leave reset on the
+fourth ``core_clk`` edge after ``core_rst_n`` is sampled high, the top's core
+logic on the second. The bridge accepts a new access on the first ``cfg_clk``
+edge at which it sees the internal core reset released. The testbench allows
+eight core cycles for both.
+
+Number formats
+--------------
+
+The PAM-16 levels are the odd integers -15 to +15 in level units (lu). The
+Tomlinson-Harashima modulus is 2M = 32 lu.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Range
+   * - ADC sample ``x``
+     - 8-bit two's complement, 4 counts per lu nominal
+     - -128 to 127
+   * - Signal word (FFE output, correction, echo estimate, slicer sums)
+     - 12-bit two's complement, 5 fractional bits (S12)
+     - -64 to +64 lu, sums wrap at 12 bits
+   * - Wrapped slicer input ``w``
+     - 10-bit two's complement, 5 fractional bits
+     - -16 to +16 lu
+   * - Error ``e``
+     - 6-bit two's complement, 5 fractional bits
+     - -1 to +1 lu
+   * - Unwrapped decision ``D``
+     - 8-bit two's complement integer (odd values), lu
+     - -95 to +63
+   * - FFE coefficient
+     - accumulator bits 19:8, 10 fractional bits
+     - -2 to +2
+   * - DFE coefficient ``b1`` to ``b4``
+     - accumulator bits 19:10, 9 fractional bits
+     - -1 to +1
+   * - Crosstalk coefficient
+     - accumulator bits 19:8, 12 fractional bits
+     - -0.5 to +0.5
+   * - Echo coefficient (final revision)
+     - accumulator bits 19:8, 8 fractional bits
+     - -8 to +8 lu per symbol unit
+
+Every tap is a 20-bit two's complement LMS accumulator. The coefficient is the
+accumulator's top bits as listed. ``floor`` below is rounding towards minus
+infinity (an arithmetic right shift), and ``wrap12`` and ``wrap10`` keep the
+low 12 or 10 bits as two's complement.
+
+Lane
+----
+
+Symbols and samples
+~~~~~~~~~~~~~~~~~~~
+
+ADC word ``k`` of a pair holds two samples: ``x[2k] = adc_data[7:0]`` (the
+earlier, even sample) and ``x[2k+1] = adc_data[15:8]``. A word with
+``adc_valid`` low enters as two zero samples with its valid bit clear. The
+lane handles one word per cycle with no stall, and symbol ``k`` is the symbol
+centred on word ``k``.
+
+FFE
+~~~
+
+``N = FFE_TAPS`` (even, 12 to 20) taps ``c[0]`` to ``c[N-1]`` at T/2::
+
+    y[k] = wrap12( floor( sum_{n=0}^{N-1} c[n] * x[2k+1-n] / 128 ) )
+
+The window of symbol ``k`` spans words ``k-N/2+1`` to ``k``. Its valid flag
+``fv[k]`` is the AND of those words' valid bits.
+
+Each product is a radix-4 Booth multiplier whose encoded operand is the
+coefficient, because the coefficients change slowly ("A Low Power 128-Tap
+Digital Adaptive Equalizer for Broadband Modems", Figure 4). The zero digits
+use the low-switching choice of that figure: a digit of value zero always
+adds +0X, so a small coefficient that changes sign does not toggle the upper
+partial products. The partial products of all taps are summed in one
+carry-save tree in three pipeline stages, followed by one carry-propagate
+adder. The product is exact, so the encoding does not show in ``y``.
+
+Crosstalk correction and slicer sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crosstalk partition returns ``xc[k]`` (S12) and its valid flag ``cv[k]``
+for each symbol (see Crosstalk partition). The lane delays ``y[k]`` to meet
+it, and forms the slicer sum::
+
+    s[k] = wrap12( y[k] + xc[k] + ec[k] )
+
+``ec[k]`` is the echo estimate of the final revision and is zero in the base
+revision. The window valid flag of the symbol is ``wv[k] = fv[k] AND cv[k]``.
+
+Residual DFE and modulo slicer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With Tomlinson-Harashima precoding the equalized signal is ``a + 32m`` for a
+level ``a`` and an integer ``m``. Residual post-cursor ISI acts on that
+unwrapped value, so the DFE feeds back unwrapped decisions. The term of tap
+``i`` is ``T(b, D) = floor(b * D / 16)`` in S12 units (``b`` as the signed
+10-bit coefficient, ``D`` as the integer decision).
+
+Taps 2 to 4 are removed first. The result is the symbol's input before tap 1::
+
+    base[k] = wrap12( s[k] - T(b4, D[k-4]) - T(b3, D[k-3]) - T(b2, D[k-2]) )
+
+For a level ``L`` and a reference ``r`` (an S12 word), ``U(L, r)`` is the value
+``L + 32n`` nearest to ``r``, ties to the smaller ``|n - Q|``. In integers of
+1/32 lu: ``rho = wrap10(r)``, ``Q = (r - rho) / 1024``, ``adj = -1`` if
+``32L - rho > 512``, ``adj = +1`` if ``32L - rho < -512``, otherwise 0, and
+``U = L + 32(Q + adj)``.
+
+Tap 1 closes in one cycle. For each of the 16 levels a candidate is formed from
+the previous symbol's input before tap 1 as the unwrap reference::
+
+    cand[k][L] = wrap12( base[k] - T(b1, U(L, base[k-1])) )
+
+The previous decision ``d[k-1]`` selects one candidate, ``u[k] =
+cand[k][d[k-1]]``. Then::
+
+    w[k]    = wrap10(u[k])                      modulo wrap, a truncation
+    q[k]    = w[k] bits 9:6, signed (-8 to 7)   the slice
+    d[k]    = 2 q[k] + 1                        the level
+    sym[k]  = q[k] + 8                          symbol code, 0 is level -15
+    e[k]    = w[k] - 32 d[k]                    = {~w[5], w[4:0]}, signed
+    D[k]    = U(d[k], base[k])                  unwrapped decision
+
+The loop from the decision register through the 16-way select, the wrap and
+the slice back to the decision register holds no other logic. ``D[k]`` is
+computed beside it.
+
+After reset the decision history is ``d = +1`` and ``D = 0``, and the
+reference ``base`` is zero. The testbench and the model start every run with
+at least 64 invalid words, which brings the history to the same state.
+
+Validity, erasure and adaptation gating
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A decision made from an invalid window corrupts the next four symbols through
+the DFE, so the decision valid flag is::
+
+    dv[k] = wv[k] AND wv[k-1] AND wv[k-2] AND wv[k-3] AND wv[k-4]
+
+Symbol ``k`` is written with its erasure flag set when ``dv[k]`` is low, when
+``|e[k]|`` exceeds ``ERASE_THRESHOLD``, or when the lane is not converged.
+
+The lane's taps are held for symbol ``k`` when any of these is true: the error
+monitor's freeze state, ``CONTROL.adapt_enable`` low, or (base revision only)
+``upstream_mode`` high. ``crosstalk_freeze`` for symbol ``k`` is the OR of the
+same reasons, so the crosstalk partition holds this victim's taps in exactly
+the same cases. A tap takes the update of symbol ``k`` only when ``dv[k]`` is
+high, the lane is not held, and the tap's own enable bit is set.
+
+Error monitor
+~~~~~~~~~~~~~
+
+The monitor counts valid symbols (``dv[k]`` high) and sums ``|e[k]|`` (0 to 32)
+over windows of ``2^MONITOR_WINDOW`` valid symbols. At the end of each window,
+with ``S`` the window's sum:
+
+- when frozen, the taps are released if ``S > MONITOR_HIGH``;
+- when not frozen, the taps are frozen if ``S < MONITOR_LOW``;
+- ``converged`` is set if ``S <= MONITOR_HIGH`` and cleared otherwise;
+- ``MONITOR_SUM`` takes ``S`` and the next window starts from zero.
+
+The freeze and converged states that apply to symbol ``k`` are those left by
+windows that ended with symbol ``k-1`` or earlier. Both are clear after reset.
+Frozen taps are clock-gated.
+
+Power-of-two LMS
+~~~~~~~~~~~~~~~~
+
+Every tap of the lane, the crosstalk partition and the echo canceller updates
+by the power-of-two rule ("A Low Power 128-Tap Digital Adaptive Equalizer for
+Broadband Modems", tap update section). The error is quantized to a sign and
+an exponent: with ``m = |e[k]|`` in units of 1/32 lu, the zero flag is set when
+``m = 0``, otherwise ``p = floor(log2 m)`` (0 to 5). With a regressor ``r``
+(a signed integer) and the group's step ``mu`` (0 to 15)::
+
+    delta = floor( (r * 2^p) / 2^mu )
+    additive taps (FFE, crosstalk, echo):  acc -= delta if e > 0,  acc += delta if e < 0
+    DFE taps:                              acc += delta if e > 0,  acc -= delta if e < 0
+
+and the result saturates to the 20-bit range. Nothing changes when the zero
+flag is set. The regressors are ``x[2k+1-n]`` for FFE tap ``n``, ``D[k-i]``
+for DFE tap ``i``, the aggressor sample for a crosstalk tap, and the upstream
+symbol value for an echo tap.
+
+The LMS pipelines are fixed, so the model can follow them. The coefficient
+that is applied to symbol ``k`` holds exactly the updates from the errors of
+symbols ``j <= k - Δ``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - Δ
+   * - FFE
+     - 23
+   * - DFE (all four taps)
+     - 5
+   * - Crosstalk
+     - 11
+   * - Echo (final revision)
+     - 7
+
+A host write to an accumulator in the cycle of an LMS update wins, and that
+update is lost.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Edges are counted from the edge that registers ADC word ``k`` in the lane's
+input register (edge 0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+   * - 0
+     - ADC input register (port)
+   * - 1
+     - FFE sample window, ``crosstalk_sample`` port register (``x[2k]``)
+   * - 2, 3, 4
+     - carry-save tree stages (coefficients read before edge 2)
+   * - 5
+     - FFE output ``y[k]``
+   * - 6 to 18
+     - ``y`` delay to meet the correction; ``xc[k]`` in the input register at 18
+   * - 19
+     - slicer sum ``s[k]``
+   * - 20
+     - taps 3 and 4 removed
+   * - 21
+     - tap 2 removed, ``base[k]`` and the 16 candidates
+   * - 22
+     - decision, ``sym[k]``, ``e[k]``, ``D[k]``
+   * - 23
+     - quantized error, ``crosstalk_error`` and ``crosstalk_freeze`` port registers
+   * - 24
+     - lane accumulators updated
+   * - 23 onwards
+     - erasure flag, FIFO packing register
+
+The crosstalk correction needs samples up to 12 symbols after the victim's own
+(see below), so ``y`` waits 13 cycles.
+
+Crosstalk adaptation bound: the error of symbol ``k`` is registered at edge 22,
+the quantized error leaves the lane at edge 23, enters the crosstalk partition
+at 24 and is in the tap register at 25. That is 3 core cycles against the
+specification's 6, partition ports included.
+
+Deskew FIFO
+~~~~~~~~~~~
+
+The FIFO stores symbols as 5-bit entries (``sym`` in bits 3:0, erasure in bit
+4). A packing register collects eight entries and writes them as one word of
+the 32x46 SRAM (entry ``i`` at bits 5i+4:5i, bits 45:40 zero). The read side
+prefetches up to two words into registers. The FIFO therefore holds at most
+256 + 8 + 16 = 280 symbols.
+
+- One entry is written every cycle. When a word is complete and the SRAM is
+  full, the word is dropped, ``STATUS.overflow`` is set and
+  ``deskew_overflow`` pulses for one cycle.
+- ``deskew_pop`` is registered at the lane's port. A pop registered at edge
+  ``t`` presents the head entry on ``deskew_symbol`` and ``deskew_erasure``
+  with ``deskew_valid`` high after edge ``t+1``. A pop of an empty FIFO gives
+  ``deskew_valid`` low and sets ``STATUS.underflow``. Without a pop,
+  ``deskew_valid`` is low.
+- ``deskew_flush``, registered at the port, empties the SRAM, the packing
+  register and the prefetch registers in one cycle and restarts packing at
+  entry 0. A flush and a pop in the same cycle give ``deskew_valid`` low.
+- After a flush, 24 cycles of writes make the FIFO safe to pop every cycle
+  without underflow.
+
+Lane registers
+~~~~~~~~~~~~~~
+
+Word addresses on the register bus (byte offset four times this within the
+lane's window). Unlisted addresses read zero and ignore writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Bits
+     - Reset
+   * - 0x00
+     - ``CONTROL``
+     - [0] ``adapt_enable``, [7:4] ``ffe_step``, [11:8] ``dfe_step``, [15:12] ``echo_step``
+     - 0x0000_8880
+   * - 0x01
+     - ``FFE_ENABLE``
+     - [N-1:0] per-tap adaptation enable
+     - all ones
+   * - 0x02
+     - ``DFE_ENABLE``
+     - [3:0] taps 1 to 4
+     - 0xF
+   * - 0x03
+     - ``ECHO_ENABLE``
+     - [23:0] (final revision; zero and read-only in the base revision)
+     - all ones
+   * - 0x04
+     - ``ERASE_THRESHOLD``
+     - [5:0], in 1/32 lu
+     - 32 (no erasure by error)
+   * - 0x05
+     - ``MONITOR_WINDOW``
+     - [3:0], window of 2^n valid symbols
+     - 8
+   * - 0x06
+     - ``MONITOR_LOW``
+     - [23:0]
+     - 0
+   * - 0x07
+     - ``MONITOR_HIGH``
+     - [23:0]
+     - 0xFF_FFFF
+   * - 0x08
+     - ``STATUS``
+     - [0] frozen, [1] converged (read-only), [2] overflow, [3] underflow (sticky, write 1 to clear)
+     - 0
+   * - 0x09
+     - ``MONITOR_SUM``
+     - [23:0] sum of the last complete window, read-only
+     - 0
+   * - 0x0A
+     - ``FFE_LENGTH``
+     - [4:0] ``FFE_TAPS``, read-only
+     - ``FFE_TAPS``
+   * - 0x20 + n
+     - ``FFE_TAP[n]``
+     - [19:0] accumulator of FFE tap n, sign-extended on read
+     - 0
+   * - 0x38 + i - 1
+     - ``DFE_TAP[i]``
+     - [19:0] accumulator of DFE tap i (1 to 4)
+     - 0
+   * - 0x40 + t
+     - ``ECHO_TAP[t]``
+     - [19:0] (final revision; zero in the base revision)
+     - 0
+
+A write of a value above 32 to ``ERASE_THRESHOLD`` is stored modulo 64, and
+values from 32 up never erase. ``MONITOR_WINDOW`` values above 15 are stored
+modulo 16.
+
+Crosstalk partition
+-------------------
+
+Twelve cross filters, one for each victim ``i`` and aggressor ``j != i``, run
+on the aggressor's even sample ``a_j[k] = x_j[2k]`` with valid bit
+``av_j[k]``. Filter ``f = 3i + (j if j < i else j - 1)`` has four taps
+``g[f][0..3]`` and a window offset ``o[f]`` in {-12, -8, -4, 0, 4, 8, 12}
+symbols, so a window can lie before or after the victim's own sample (the pair
+skew spreads far-end crosstalk over the interval between the two pairs'
+delays)::
+
+    xc_i[k] = wrap12( floor( sum_{j != i} sum_{t=0}^{3} g[f][t] * a_j[k - o[f] - t] / 512 ) )
+    cv_i[k] = AND over j != i, t of av_j[k - o[f] - t]
+
+``OFFSET[f]`` holds a code ``c`` from 0 to 6 and ``o = 4c - 12``. A write of 7
+is stored as 6. The range of +-12 symbols (with the 4-tap span, 15 symbols or
+about 14 ns) covers the pair skew of the cable.
+
+Victim ``i``'s taps adapt from ``lane{i}_error`` by the power-of-two rule, with
+regressor ``a_j[k - o[f] - t]`` for tap ``t`` of filter ``f``, and hold while
+``lane{i}_freeze`` is high, while the zero flag is set, while
+``CONTROL.adapt_enable`` is low, or while the filter's enable bit is clear.
+
+Pipeline, counted from the edge that registers aggressor word ``m`` in its
+lane (edge 0): lane sample port register (1), crosstalk input register (2),
+products with the coefficients read before edge 3 (3), carry-save tree (4), sum
+of the three aggressors into the output register (5), and the victim lane's
+input register (6). The window of victim symbol ``k`` is complete when sample
+``m = k + 12`` arrives, so ``xc_i[k]`` reaches the lane at edge 18 of word
+``k``. A lane error that is quantized at edge 23 of symbol ``k`` enters the
+partition at 24 and updates the tap at 25. The aggressor delay lines hold 39
+samples so that the update's regressors are still present.
+
+The partition is laid out as a victim-by-aggressor array: aggressor delay lines
+run along the columns, and victim sums and errors along the rows.
+
+Crosstalk registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Bits
+     - Reset
+   * - 0x00
+     - ``CONTROL``
+     - [0] ``adapt_enable``, [7:4] ``step``
+     - 0x0000_0080
+   * - 0x01
+     - ``FILTER_ENABLE``
+     - [11:0] per-filter adaptation enable
+     - 0xFFF
+   * - 0x10 + f
+     - ``OFFSET[f]``
+     - [2:0] window offset code
+     - 3 (offset 0)
+   * - 0x40 + 4f + t
+     - ``TAP[f][t]``
+     - [19:0] accumulator, sign-extended on read
+     - 0
+
+Top
+---
+
+Register bus
+~~~~~~~~~~~~
+
+The AXI4-Lite address is 12 bits. Bits 11:9 select a window of 512 bytes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Window
+     - Bytes
+     - Target
+   * - 0
+     - 0x000 to 0x1FF
+     - top registers
+   * - 1 to 4
+     - 0x200 to 0x9FF
+     - lanes 0 to 3
+   * - 5
+     - 0xA00 to 0xBFF
+     - crosstalk partition
+   * - 6, 7
+     - 0xC00 to 0xFFF
+     - unmapped, DECERR
+
+Bits 8:2 are the word address ``reg_address[6:0]``, bits 1:0 are ignored.
+The register-bus master in the core domain runs one transaction at a time. It
+drives the shared ``reg_address``, ``reg_write`` and ``reg_write_data`` and
+pulses one partition's ``reg_select`` for one cycle. That partition answers
+with a one-cycle ``reg_ack`` and, for a read, ``reg_read_data``, at most four
+cycles later. Every partition register is in the core domain.
+
+AXI4-Lite slave
+~~~~~~~~~~~~~~~
+
+- One access is outstanding at a time. A write needs its address and data,
+  which may arrive in either order. ``s_axi_awready``, ``s_axi_wready`` and
+  ``s_axi_arready`` stay low from the acceptance of an access until its
+  response handshake ends.
+- When a read and a complete write are both waiting in the same cycle, the
+  read is taken first, so it returns the value from before the write.
+- A write with ``s_axi_wstrb`` other than 4'b1111 has no effect and ends with
+  SLVERR. An unmapped address ends with DECERR (read data zero). All other
+  accesses end with OKAY.
+- ``s_axi_awprot`` and ``s_axi_arprot`` are not implemented.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Name
+     - Clock
+     - Bits
+     - Reset
+   * - 0x000
+     - ``ID``
+     - cfg
+     - 0x4344_4645, read-only
+     - 
+   * - 0x004
+     - ``RESET_STATUS``
+     - cfg
+     - [0] a core reset occurred (sticky, write 1 to clear), [1] the core is in reset
+     - 0b01 after ``cfg_rst_n``
+   * - 0x010
+     - ``CONTROL``
+     - core
+     - [0] ``upstream_mode``, [1] ``align_enable``, [2] restart search (write 1, reads 0)
+     - 0b010
+   * - 0x014
+     - ``MARKER_PERIOD``
+     - core
+     - [15:0] symbols between markers, at least 512 (a smaller write is stored as 512)
+     - 1024
+   * - 0x018
+     - ``MISSED_LIMIT``
+     - core
+     - [3:0] missed markers before a new search, at least 1
+     - 3
+   * - 0x01C
+     - ``ALIGN_STATUS``
+     - core
+     - [2:0] state, [3] aligned, [7:4] missed count, [31:16] searches started
+     - 0
+   * - 0x020
+     - ``LEADS``
+     - core
+     - [8p+7:8p] lead of lane p in the last accepted search
+     - 0
+   * - 0x024
+     - ``FIFO_EVENTS``
+     - core
+     - [3:0] overflow seen per lane, [7:4] underflow seen per lane (sticky, write 1 to clear)
+     - 0
+
+``upstream_mode`` drives every lane's ``upstream_mode`` port. The upstream
+symbols and the ADC buses cross the top with buffers only, so every lane sees
+the same latency.
+
+Alignment marker
+~~~~~~~~~~~~~~~~
+
+The far end inserts the same marker on every pair at the same time, every
+``MARKER_PERIOD`` symbols. The marker is the run of eight symbol codes 0, 15,
+0, 15, 0, 15, 0, 15. The top watches the head of each lane's deskew stream and
+sees a marker on a lane in the cycle in which the eighth of those codes
+arrives, with none of the eight erased.
+
+Alignment search and framer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``align_enable`` set the top runs this sequence, and each lane is popped
+every cycle unless it is being held:
+
+1. Flush: ``deskew_flush`` to all four lanes in one cycle.
+2. Fill: 24 cycles without a pop.
+3. Search: every lane is popped. The top records the cycle ``t_p`` in which
+   each lane's marker arrives, the first for each lane. When 240 cycles have
+   passed since the first recorded marker and not all four are recorded, the
+   search is discarded and a new one starts at step 1. When all four are
+   recorded within 240 cycles, the lead of lane ``p`` is ``t_max - t_p``.
+4. Hold: lane ``p`` is not popped for its lead, so every lane is then at the
+   symbol after its marker.
+5. Aligned: all lanes are popped together. Every cycle with all four
+   ``deskew_valid`` high gives ``decoder_valid`` high with pair ``p``'s symbol
+   on ``decoder_symbols[4p+3:4p]`` and its erasure on ``decoder_erasures[p]``.
+   Every ``MARKER_PERIOD`` symbols after the accepted marker the framer
+   expects the next one. If all four lanes show it, ``decoder_marker`` is high
+   with its eighth symbol and the missed count is cleared. Otherwise the
+   missed count rises, and at ``MISSED_LIMIT`` a new search starts at step 1.
+
+A new search also starts at step 1 when a lane overflows, when a popped lane
+gives ``deskew_valid`` low, on a write of the restart bit, and on reset.
+Because every search begins with a flush, the backlog of an earlier hold cannot
+stay in a FIFO. Because a search ends 240 cycles after its first marker, and
+the marker period is at least 512, markers of different periods cannot be
+paired. The lead is at most 240, and the FIFO holds 24 + 240 + 8 = 272 of its
+280 entries at most. Pop to data is a fixed pipeline of two registers, so the
+leads are exact.
+
+``decoder_valid`` is low in every state but Aligned. The symbol at which a
+new search is decided (the eighth symbol of the expected marker that reaches
+``MISSED_LIMIT``) is still output, and ``decoder_valid`` is low from the next
+cycle. In steady traffic it is high every cycle, so one symbol per pair per
+cycle reaches the decoder.
+
+With ``align_enable`` clear the top neither pops nor flushes the lanes and
+``decoder_valid`` stays low, so the FIFOs fill and overflow. Setting it again
+starts a new search at step 1.
+
+Clock gating, scan and wrappers
+-------------------------------
+
+- Clock gates sit behind the wrapper ``clock_gate`` (an ICG cell with its test
+  enable on ``scan_en``). They gate the LMS accumulators of each tap group on
+  its update or host-write enable, the echo canceller's taps when it is
+  disabled, the FIFO packing register, and the register targets of the
+  register bus.
+- The SRAM sits behind the wrapper ``deskew_ram``.
+- Full scan with mux-D scan flops: four chains in each partition and two in
+  the top (one per clock), 22 in all. The flops are swapped after the
+  floorplan and stitched by location after global placement. No chain crosses
+  a clock or a level. ASAP7's scan flop has only QN, so chains invert.
+- Scan ports stand in the RTL, with ``scan_out`` driven low until the chains
+  are stitched.
+
+Final revision: echo canceller
+------------------------------
+
+The final revision adds a 24-tap echo canceller to each lane for the chip's
+own upstream channel. Its input is the 4-level upstream symbol
+``u[k] = upstream_symbol`` registered with word ``k``, with value ``2u - 3``
+(-3, -1, +1, +3). Its estimate is::
+
+    ec[k] = wrap12( floor( sum_{t=0}^{23} h[t] * (2u[k-t] - 3) / 8 ) )
+
+The symbol delay line always runs, and only the taps are gated. While
+``upstream_mode`` is low the estimate is zero. After ``upstream_mode`` rises,
+the estimate joins the sum only from the first symbol whose 24-symbol window
+holds symbols taken after the rise. In the final revision ``upstream_mode``
+no longer holds adaptation. The echo taps adapt with Δ = 7 and step
+``CONTROL.echo_step``.
+
+Floorplan
+---------
+
+The outline is L-shaped. The upstream transmitter takes the north-east
+quarter, so the notch is exactly that quarter of the bounding box. Six equal
+slots fill the L: ``u_lane0`` and ``u_lane1`` in the north-west quarter, and
+``u_lane2``, ``u_crosstalk``, ``u_lane3`` and the top logic along the south.
+``u_crosstalk`` touches every lane, through one channel at most. Plain channels
+between partitions are at most 12 um wide.
+
+The outline, the partition sizes and the channel widths are derived from the
+measured areas (see ``runs/``) and fixed at RTL freeze.

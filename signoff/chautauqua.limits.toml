@@ -1,0 +1,86 @@
+# Top level: the specification's limits, base and final revisions alike.
+kind = "block"
+kit = "asap7"
+cells = 18000                  # twice the top's own 9,000-cell estimate
+
+[limits]
+ir_drop_pct = 1.0              # the top's share of the 3% per rail; each partition keeps 2%
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# CLOCKS
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.94118            # 1.0625 GHz
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "cfg_clk"
+modes = ["func"]
+period_ns = 1.88236            # 531.25 MHz, synchronous at half rate
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.028]
+
+# PORTS, FUNCTIONAL MODE
+
+[[timing.port]]
+name = "adc*"
+modes = ["func"]
+input_ns = [0.0, 0.380]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "upstream*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "decoder_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 1.030]
+output_ns = [0.0, 1.030]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"                     # resets, scan and clocks
+modes = ["func"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# PORTS, SCAN SHIFT
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# THROUGHPUT
+
+[[goal]]
+figure = "bench_symbols_per_pair_per_cycle"   # FIGURE symbols_per_pair_per_cycle, sustained workload
+min = 1.0

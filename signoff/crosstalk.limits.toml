@@ -1,0 +1,24 @@
+# Crosstalk partition: the specification's limits.
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the 20,000-cell estimate
+
+[limits]
+ir_drop_pct = 2.0              # the partition's share of the 3% per rail; the top keeps 1%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.94118            # 1.0625 GHz
+uncertainty_ns = [0.010, 0.028]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0               # scan shift at 100 MHz
+uncertainty_ns = [0.010, 0.028]

@@ -85,19 +85,27 @@ each partition port and a fanout stage inside the partition.
      - the AXI4-Lite slave, the bridge and the ``cfg_clk`` registers
      - every core register, the configuration and the traffic
 
-While the core is in reset, ``decoder_valid`` is low and the bridge holds
-``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low, so no AXI
-transfer is accepted. An access that was already passed to the core when the
-core reset arrived ends with SLVERR (read data zero). A ``cfg_rst_n`` leaves an
-access in the core to finish; the bridge ignores its completion and holds
-``s_axi_awready`` and ``s_axi_arready`` low until the register-bus master,
-seen from the ``cfg_clk`` domain, is idle.
+While the core is in reset, ``decoder_valid`` is low and the slave accepts no
+access to a core window (its ready signals stay low for it). ``ID`` and
+``RESET_STATUS`` are still answered. A core-window access that was accepted
+before the bridge saw the core reset ends with SLVERR (read data zero).
+``decoder_valid`` falls, and the decoder outputs go to zero, within four core
+cycles of ``core_rst_n`` being sampled low.
+
+A ``cfg_rst_n`` leaves an access that was passed to the core to finish there
+(a write takes effect), but it gets no response. After the reset the bridge
+ignores that completion and holds ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` low until the register-bus master, seen from the ``cfg_clk``
+domain, is idle.
 
 Reset-release latency: the lane and crosstalk datapaths leave reset on the
 fourth ``core_clk`` edge after ``core_rst_n`` is sampled high, the top's core
-logic on the second. The bridge accepts a new access on the first ``cfg_clk``
-edge at which it sees the internal core reset released. The testbench allows
-eight core cycles for both.
+logic on the second. The ``cfg_clk`` logic leaves reset on the second
+``cfg_clk`` edge after ``cfg_rst_n`` is sampled high. The bridge decides to
+accept a new core-window access at the first ``cfg_clk`` edge at which it sees
+the internal core reset released, and the handshake follows one ``cfg_clk``
+cycle later. The testbench allows eight core cycles for both. ADC words are
+not used until the datapath has left reset.
 
 Number formats
 --------------
@@ -544,16 +552,29 @@ cycles later. Every partition register is in the core domain.
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~
 
-- One access is outstanding at a time. A write needs its address and data,
-  which may arrive in either order. ``s_axi_awready``, ``s_axi_wready`` and
-  ``s_axi_arready`` stay low from the acceptance of an access until its
-  response handshake ends.
+- One access is outstanding at a time. The ready signals are low while the
+  slave is idle. Once the slave has seen ``s_axi_arvalid`` it raises
+  ``s_axi_arready`` for one cycle. Otherwise, once it has seen both
+  ``s_axi_awvalid`` and ``s_axi_wvalid`` (in either order), it raises
+  ``s_axi_awready`` and ``s_axi_wready`` together for one cycle. All three stay
+  low from the acceptance of an access until its response handshake ends.
 - When a read and a complete write are both waiting in the same cycle, the
   read is taken first, so it returns the value from before the write.
-- A write with ``s_axi_wstrb`` other than 4'b1111 has no effect and ends with
-  SLVERR. An unmapped address ends with DECERR (read data zero). All other
-  accesses end with OKAY.
-- ``s_axi_awprot`` and ``s_axi_arprot`` are not implemented.
+- A write response is sent once the register holds the new value.
+- An unmapped address ends with DECERR (read data zero), whatever the strobes.
+  A write with ``s_axi_wstrb`` other than 4'b1111 has no effect and ends with
+  SLVERR. All other accesses end with OKAY.
+- There are no PROT ports.
+- Addresses inside a window that no register uses read zero and ignore writes
+  (OKAY). Writes to read-only registers and bits are ignored. Unused bits read
+  zero. In a lane, ``FFE_ENABLE`` bits from ``FFE_TAPS`` up and ``FFE_TAP[n]``
+  for ``n >= FFE_TAPS`` read zero.
+- A sticky bit that is written with 1 in the cycle of a new event stays set.
+- A write reaches its core register within 16 core cycles of its acceptance.
+  The test cases change registers under traffic only in stretches of invalid
+  ADC words, where the exact cycle does not matter.
+- A host write of a tap that is adapting takes the written value. Updates
+  still in the LMS pipeline are then added to it.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -574,8 +595,8 @@ Top registers
    * - 0x004
      - ``RESET_STATUS``
      - cfg
-     - [0] a core reset occurred (sticky, write 1 to clear), [1] the core is in reset
-     - 0b01 after ``cfg_rst_n``
+     - [0] a core reset was seen (sticky, write 1 to clear), [1] the core is in reset (live)
+     - bit 0 clear
    * - 0x010
      - ``CONTROL``
      - core
@@ -589,12 +610,12 @@ Top registers
    * - 0x018
      - ``MISSED_LIMIT``
      - core
-     - [3:0] missed markers before a new search, at least 1
+     - [3:0] missed markers before a new search (a write of 0 is stored as 1)
      - 3
    * - 0x01C
      - ``ALIGN_STATUS``
      - core
-     - [2:0] state, [3] aligned, [7:4] missed count, [31:16] searches started
+     - [2:0] state (0 idle, 1 flush, 2 fill, 3 search, 4 hold, 5 aligned), [3] aligned, [7:4] missed count, [31:16] searches started (saturating, the search after reset counts)
      - 0
    * - 0x020
      - ``LEADS``
@@ -652,11 +673,21 @@ paired. The lead is at most 240, and the FIFO holds 24 + 240 + 8 = 272 of its
 280 entries at most. Pop to data is a fixed pipeline of two registers, so the
 leads are exact.
 
-``decoder_valid`` is low in every state but Aligned. The symbol at which a
+``decoder_valid`` is low in every state but Aligned, and ``decoder_symbols``,
+``decoder_erasures`` and ``decoder_marker`` are zero whenever it is low.
+``MARKER_PERIOD`` is loaded when counting starts towards the next expected
+marker, so a write takes effect one marker later. If ``MISSED_LIMIT`` is
+lowered below the missed count, the next missed marker starts a new search.
+A restart write while ``align_enable`` is clear has no effect, and ``LEADS``
+keeps the values of the last accepted search. Neither flush nor fill pops a
+lane, so a flush never records an underflow. The symbol at which a
 new search is decided (the eighth symbol of the expected marker that reaches
 ``MISSED_LIMIT``) is still output, and ``decoder_valid`` is low from the next
 cycle. In steady traffic it is high every cycle, so one symbol per pair per
-cycle reaches the decoder.
+cycle reaches the decoder. The throughput figure ``symbols_per_pair_per_cycle``
+is the count of ``decoder_valid`` cycles divided by N, over the N cycles that
+follow the first ``decoder_marker``, with every ADC valid high throughout. The
+specification's minimum is 1.0.
 
 With ``align_enable`` clear the top neither pops nor flushes the lanes and
 ``decoder_valid`` stays low, so the FIFOs fill and overflow. Setting it again
@@ -672,7 +703,9 @@ Clock gating, scan and wrappers
   register bus.
 - The SRAM sits behind the wrapper ``deskew_ram``.
 - Full scan with mux-D scan flops: four chains in each partition and two in
-  the top (one per clock), 22 in all. The flops are swapped after the
+  the top (one per clock), 22 in all. Top ``scan_in``/``scan_out`` bits 4p+3:4p
+  belong to lane p, bits 19:16 to the crosstalk partition, bit 20 to the top's
+  ``core_clk`` chain and bit 21 to its ``cfg_clk`` chain. The flops are swapped after the
   floorplan and stitched by location after global placement. No chain crosses
   a clock or a level. ASAP7's scan flop has only QN, so chains invert.
 - Scan ports stand in the RTL, with ``scan_out`` driven low until the chains

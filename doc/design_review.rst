@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+writing it. They had only the requirements, with their limits, and the plan.
+Their task was to break it. They worked concrete cases through it step by
+step (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), recomputed its budgets, and reported only the faults they could
+show, each with a failing case. The first review split the work by kind of
+fault (ordinary operation, limits, errors and mode changes, and budgets) and found R1 to
+R9. A second review of the corrected plan found S1 to S4. Every fix below is
+in the specification.
+
+Among the cases that were worked and held up are the tap-1 loop, the modulo
+slice, the six-cycle crosstalk correction chain, the adaptation path, the lane
+area, the pin counts per edge, the port budgets, the IR-drop split and the
+register windows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - ``adc1_valid`` low for one cycle in mid-traffic. Lane 1 skipped a FIFO
+       write, so pair 1 ran one symbol ahead on the decoder stream, unerased,
+       until the framer had missed several markers. The zero word also stood
+       unmarked in eight FFE outputs and in the other pairs' crosstalk
+       windows, and it drove LMS updates.
+     - serious
+     - Every lane writes one symbol every cycle. A valid bit follows each
+       sample through the FFE window and the crosstalk sample port. Symbols
+       whose windows hold an invalid word are erased and give no LMS update.
+     - ``valid_gaps``
+   * - R2
+     - Victim pair 0 and aggressor pair 1 with 20 ns of skew (21 symbols).
+       The far-end crosstalk spreads over the symbols between the two pairs'
+       delays, partly after the victim's sample, and four taps at lags 0 to 3
+       reached almost none of it.
+     - serious
+     - Each aggressor column has a delay line, and each filter's window
+       starts at a programmed offset of -12 to +12 symbols in steps of 4. The
+       lane delays its FFE output so that a window can lie after the victim's
+       sample. The specification records the supported skew.
+     - ``skew``
+   * - R3
+     - The throughput figure counted the whole run, latency and alignment
+       included, so 20,000 cycles gave at most 0.947 against the minimum of
+       1.0 although the datapath streams at full rate.
+     - serious
+     - The figure counts ``decoder_valid`` cycles over the N cycles after the
+       first aligned ``decoder_marker``, with every ADC valid high.
+     - ``workload``, goal ``bench_symbols_per_pair_per_cycle`` of the top's
+       sign-off
+   * - R4
+     - Lane 2's marker was missed during a search, so its next one came 4,116
+       cycles after lane 0's. Lane 0, held for that lead, overflowed its
+       store after about 279 cycles, and what followed was undefined.
+     - serious
+     - A search is accepted only when all four markers fall within 240
+       symbols, and is otherwise discarded and repeated. A full FIFO stops
+       writing and a pop of an empty one gives ``deskew_valid`` low. Both set
+       sticky status and restart the search.
+     - ``marker_loss``, ``overflow``
+   * - R5
+     - A ``cfg_rst_n`` during an outstanding lane read reset only the bridge,
+       and a read in the first cycle after it got the stale lane data with
+       OKAY. A one-cycle ``core_rst_n`` pulse fell between two ``cfg_clk``
+       edges, so the interrupted access did not get its SLVERR and the bus
+       hung.
+     - serious
+     - The bridge keeps one access outstanding and ignores a completion when
+       none is. After ``cfg_rst_n`` it holds the ready signals low until the
+       register-bus master, seen from ``cfg_clk``, is idle. The internal core
+       reset lasts at least two core cycles.
+     - ``cfg_reset``, ``core_reset``
+   * - R6
+     - Final revision, ``upstream_mode`` cleared. The gated echo canceller
+       kept adding its last estimate to every slicer input, an offset the FFE
+       and DFE could not remove. On re-enable its delay line held stale
+       symbols.
+     - serious (final revision)
+     - The echo delay line always runs and only the taps are gated. The
+       estimate is zero while the canceller is disabled, and after an enable
+       it joins the sum only once the delay line holds new symbols.
+     - ``upstream_mode`` (final revision)
+   * - R7
+     - Base revision in upstream mode. The lane held its taps, but the
+       monitor released ``crosstalk_freeze``, so the crosstalk taps adapted
+       on an error dominated by echo.
+     - minor
+     - ``crosstalk_freeze`` is the OR of every reason that holds the lane's
+       taps.
+     - ``upstream_mode``, ``freeze``
+   * - R8
+     - The adaptation enables were top registers with no port to the
+       partitions. Clearing one left its LMS running, and the read-back of a
+       written tap differed from the value written.
+     - minor
+     - The enables are in each partition's own register block.
+     - ``tap_enable``
+   * - R9
+     - The planned cell count in the limits is twice each level's estimate,
+       and the size check allows 1.5 times that, so three times the estimate
+       passes.
+     - minor
+     - None. The setting is a ceiling for synthesis settings, which alone
+       move the count by half. Size is held by the utilization targets and,
+       from RTL freeze, by the outline.
+     - sign-off check ``size``, CI floorplan check (54% and 50%)
+   * - S1
+     - The residual DFE fed back the wrapped decision, which is wrong for
+       Tomlinson-Harashima symbols. With b1 = 0.1, a previous symbol that
+       arrived as +17 was fed back as -15, an error of 3.2 lu that the modulo
+       cannot remove.
+     - serious
+     - Tap 1's candidates and taps 2 to 4 feed back each earlier decision
+       as the unwrapped value of its level nearest that symbol's input
+       before tap 1.
+     - ``wrapped_decisions``, the reference model's self-check
+   * - S2
+     - The deskew FIFOs had no way to drain, so the backlog left by one false
+       marker could block alignment until a core reset.
+     - serious
+     - Each lane has a ``deskew_flush`` input, and every search starts with a
+       flush.
+     - ``marker_loss``
+   * - S3
+     - A search that started between the early and the late markers of one
+       period was discarded and repeated without end.
+     - serious
+     - A search is discarded 240 cycles after its first marker, and
+       ``MARKER_PERIOD`` is at least 512.
+     - ``marker_loss``
+   * - S4
+     - Symbols after an invalid ADC word were decided with bad DFE feedback
+       but were not erased.
+     - serious
+     - A symbol is erased unless its own window and those of the four
+       symbols before it were valid.
+     - ``valid_gaps``
+
+Later work that changes the architecture gets the same review before its
+design work starts.

@@ -252,7 +252,9 @@ The lane's taps are held for symbol ``k`` when any of these is true: the error
 monitor's freeze state, ``CONTROL.adapt_enable`` low, or (base revision only)
 ``upstream_mode`` high. ``crosstalk_freeze`` for symbol ``k`` is the OR of the
 same reasons, so the crosstalk partition holds this victim's taps in exactly
-the same cases. A tap takes the update of symbol ``k`` only when ``dv[k]`` is
+the same cases. The zero flag of ``crosstalk_error`` is set when ``dv[k]`` is
+low as well as when ``e[k]`` is zero, so no crosstalk tap adapts on an invalid
+symbol. A tap takes the update of symbol ``k`` only when ``dv[k]`` is
 high, the lane is not held, and the tap's own enable bit is set.
 
 Error monitor
@@ -482,8 +484,11 @@ of the three aggressors into the output register (5), and the victim lane's
 input register (6). The window of victim symbol ``k`` is complete when sample
 ``m = k + 12`` arrives, so ``xc_i[k]`` reaches the lane at edge 18 of word
 ``k``. A lane error that is quantized at edge 23 of symbol ``k`` enters the
-partition at 24 and updates the tap at 25. The aggressor delay lines hold 39
-samples so that the update's regressors are still present.
+partition at 24 and updates the tap at 25. The aggressor delay lines hold 38
+samples (the input register included) so that the update's regressors are
+still present. The delay lines are not reset: after a core reset their valid
+bits are clear, so every correction is marked invalid until new samples have
+filled the windows.
 
 The partition is laid out as a victim-by-aggressor array: aggressor delay lines
 run along the columns, and victim sums and errors along the rows.
@@ -547,7 +552,10 @@ The register-bus master in the core domain runs one transaction at a time. It
 drives the shared ``reg_address``, ``reg_write`` and ``reg_write_data`` and
 pulses one partition's ``reg_select`` for one cycle. That partition answers
 with a one-cycle ``reg_ack`` and, for a read, ``reg_read_data``, at most four
-cycles later. Every partition register is in the core domain.
+cycles later. ``reg_read_data`` is zero outside the ``reg_ack`` cycle. Every
+partition register is in the core domain. The partitions leave reset two
+edges after the top's core logic, so the master issues no select in the first
+four core cycles after the core reset is released.
 
 AXI4-Lite slave
 ~~~~~~~~~~~~~~~

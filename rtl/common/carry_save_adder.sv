@@ -1,0 +1,24 @@
+// Row of full adders reducing three words to a sum word and a carry word.
+module carry_save_adder #(
+  parameter int WIDTH = 24
+) (
+  input  logic [WIDTH-1:0] a,
+  input  logic [WIDTH-1:0] b,
+  input  logic [WIDTH-1:0] c,
+  output logic [WIDTH-1:0] sum,
+  output logic [WIDTH-1:0] carry
+);
+
+  // The carry out of the top bit falls outside the word and is not formed.
+  logic [WIDTH-2:0] low_a;
+  logic [WIDTH-2:0] low_b;
+  logic [WIDTH-2:0] low_c;
+
+  assign low_a = a[WIDTH-2:0];
+  assign low_b = b[WIDTH-2:0];
+  assign low_c = c[WIDTH-2:0];
+
+  assign sum = a ^ b ^ c;
+  assign carry = {(low_a & low_b) | (low_a & low_c) | (low_b & low_c), 1'b0};
+
+endmodule

@@ -133,7 +133,7 @@ Tomlinson-Harashima modulus is 2M = 32 lu.
      - -1 to +1 lu
    * - Unwrapped decision ``D``
      - 8-bit two's complement integer (odd values), lu
-     - -95 to +63
+     - -79 to +79
    * - FFE coefficient
      - accumulator bits 19:8, 10 fractional bits
      - -2 to +2
@@ -233,8 +233,10 @@ The loop from the decision register through the 16-way select, the wrap and
 the slice back to the decision register holds no other logic. ``D[k]`` is
 computed beside it.
 
-After reset the decision history is ``d = +1`` and ``D = 0``, and the
-reference ``base`` is zero. The testbench and the model start every run with
+After reset ``D`` and the reference ``base`` are zero. The decision register
+itself has no reset, because a reset gate would sit in the loop. Its start
+value has no effect, since ``b1`` resets to zero and all 16 candidates are then
+equal. The testbench and the model start every run with
 at least 64 invalid words, which brings the history to the same state.
 
 Validity, erasure and adaptation gating
@@ -377,8 +379,12 @@ prefetches up to two words into registers. The FIFO therefore holds at most
 - ``deskew_flush``, registered at the port, empties the SRAM, the packing
   register and the prefetch registers in one cycle and restarts packing at
   entry 0. A flush and a pop in the same cycle give ``deskew_valid`` low.
-- After a flush, 24 cycles of writes make the FIFO safe to pop every cycle
-  without underflow.
+- The entry that arrives in the flush cycle becomes entry 0 of the new
+  packing. A pop registered 11 edges after the flush edge already returns
+  data, so the top's fill of 24 cycles is safe.
+- A completed word is dropped when the SRAM holds 32 words, even if a read
+  happens in the same cycle. With no pops, the first word is dropped 280
+  entries after a flush.
 
 Lane registers
 ~~~~~~~~~~~~~~

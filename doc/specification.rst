@@ -236,8 +236,11 @@ computed beside it.
 After reset ``D`` and the reference ``base`` are zero. The decision register
 itself has no reset, because a reset gate would sit in the loop. Its start
 value has no effect, since ``b1`` resets to zero and all 16 candidates are then
-equal. The testbench and the model start every run with
-at least 64 invalid words, which brings the history to the same state.
+equal. Every run of the testbench and the model starts with at least 64 invalid
+words, so the FFE and crosstalk windows hold zeros before the first valid
+word. The decision history then need not settle (with ``b1`` above zero it
+alternates between +1 and -1), and the test cases are built so that their
+results do not depend on it.
 
 Validity, erasure and adaptation gating
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -667,7 +670,8 @@ every cycle unless it is being held:
    each lane's marker arrives, the first for each lane. When 240 cycles have
    passed since the first recorded marker and not all four are recorded, the
    search is discarded and a new one starts at step 1. When all four are
-   recorded within 240 cycles, the lead of lane ``p`` is ``t_max - t_p``.
+   recorded within 240 cycles of the first (240 included), the lead of lane
+   ``p`` is ``t_max - t_p``.
 4. Hold: lane ``p`` is not popped for its lead, so every lane is then at the
    symbol after its marker.
 5. Aligned: all lanes are popped together. Every cycle with all four
@@ -738,7 +742,8 @@ own upstream channel. Its input is the 4-level upstream symbol
 The symbol delay line always runs, and only the taps are gated. While
 ``upstream_mode`` is low the estimate is zero. After ``upstream_mode`` rises,
 the estimate joins the sum only from the first symbol whose 24-symbol window
-holds symbols taken after the rise. In the final revision ``upstream_mode``
+holds only symbols taken at or after the rise. The echo taps adapt only while
+the estimate is active. In the final revision ``upstream_mode``
 no longer holds adaptation. The echo taps adapt with Δ = 7 and step
 ``CONTROL.echo_step``.
 

@@ -1,6 +1,6 @@
 // Receive lane of one cable pair: FFE, slicer and residual DFE, LMS, deskew FIFO.
 module lane #(
-  parameter int FFE_TAPS = 16
+  parameter int FFE_TAPS = 20
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

@@ -1,0 +1,656 @@
+import argparse
+import os
+import sys
+import time
+from dataclasses import dataclass, replace
+from pathlib import Path
+
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import numpy as np
+
+import crosstalk
+import lane
+import top
+from channel import MARKER_CODES, Channel, ChannelSettings
+from chautauqua_model import (ACTION_CFG_RESET, ACTION_CONFIG, ACTION_CONFIG_HELD,
+                              ACTION_CORE_RESET, ACTION_END, ACTION_READ, Chautauqua, Stimulus,
+                              crosstalk_address, lane_address)
+from top import CaseError
+from training import train
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+FFE_TAPS = 20
+PAIRS = 4
+LEAD_IN = 64
+TAIL = 120
+TRAINING_WORDS = 3000
+BLOCK_END = (0xFFF, 0xFFFFFFFF)
+END_CODES = {0xFFFFFF: "new search", 0xFFFFFE: "cut short", 0xFFFFFD: "end of stimulus"}
+
+
+@dataclass
+class Tuning:
+    period: int = 512
+    missed_limit: int = 3
+    ffe_step: int = 6
+    dfe_step: int = 6
+    crosstalk_step: int = 6
+    adapt: bool = True
+    erase_threshold: int = 20
+    monitor_window: int = 7
+    monitor_low: int = 0
+    monitor_high: int = 0
+
+
+def per_lane(value, pair):
+    return value[pair] if isinstance(value, (list, tuple)) else value
+
+
+class CaseBuilder:
+    def __init__(self, name, lines, settings, seed, tuning=None):
+        self.name = name
+        self.lines = lines
+        self.settings = settings
+        self.tuning = tuning or Tuning()
+        self.rng = np.random.default_rng(seed)
+        self.channel = Channel(settings)
+
+        # INITIAL COEFFICIENTS
+        self.fit = self._train()
+        self.delay = [fit["delay"] for fit in self.fit]
+        self.skew = [delay - self.delay[0] for delay in self.delay]
+        if not self.tuning.monitor_high:
+            error = max(fit["error"] for fit in self.fit)
+            typical = 0.8 * 32 * error * (1 << self.tuning.monitor_window)
+            self.tuning.monitor_high = int(4 * typical)
+
+        # STIMULUS ARRAYS
+        self.valid = np.ones((PAIRS, lines), dtype=bool)
+        self.valid[:, :LEAD_IN] = False
+        self.noise = np.full((PAIRS, lines), settings.noise)
+        self.action = np.zeros(lines, dtype=np.int64)
+        self.operand = np.zeros(lines, dtype=np.int64)
+        self.upstream = self.rng.integers(0, 4, size=(PAIRS, lines))
+
+        # TRANSMIT DATA
+        self.first = -(max(self.delay) + 64)
+        self.data = self.rng.integers(0, 16, size=(PAIRS, lines - self.first))
+        self.markers = []
+        self.false_markers = set()
+        self.check = None
+
+        # CONFIGURATION AND READS
+        self.config = []
+        self.blocks = {}
+        self.groups = {}
+        self.add_block(self.initial_config())
+
+    # TRAINING
+    def _train(self):
+        rng = np.random.default_rng(self.rng.integers(1 << 31))
+        first = -200
+        codes = rng.integers(0, 16, size=(PAIRS, TRAINING_WORDS - first))
+        sent, unwrapped = zip(*[self.channel.precode(row) for row in codes])
+        noise = np.full((PAIRS, TRAINING_WORDS), self.settings.noise)
+        upstream = rng.integers(0, 4, size=(PAIRS, TRAINING_WORDS))
+        samples = self.channel.receive(sent, first, TRAINING_WORDS, upstream, noise, rng)
+        delays = [[int(self.channel.pair_delay(p)) + step for step in range(-1, 6)]
+                  for p in range(PAIRS)]
+        words = np.arange(200, TRAINING_WORDS - 40)
+        dfe = list(self.settings.residual) + [0.0] * (4 - len(self.settings.residual))
+        return train(samples, lambda pair, index: unwrapped[pair][np.asarray(index) - first],
+                     FFE_TAPS, delays, words, dfe)
+
+    def initial_config(self):
+        tuning = self.tuning
+        writes = []
+        if tuning.period != 1024:
+            writes.append((top.MARKER_PERIOD, tuning.period))
+        if tuning.missed_limit != 3:
+            writes.append((top.MISSED_LIMIT, tuning.missed_limit))
+        writes.append((top.RESET_STATUS, 1))
+        control = int(tuning.adapt) | tuning.ffe_step << 4 | tuning.dfe_step << 8 | 8 << 12
+        for pair, fit in enumerate(self.fit):
+            writes.append((lane_address(pair, lane.CONTROL), control))
+            writes.append((lane_address(pair, lane.ERASE_THRESHOLD), tuning.erase_threshold))
+            writes.append((lane_address(pair, lane.MONITOR_WINDOW), tuning.monitor_window))
+            low, high = per_lane(tuning.monitor_low, pair), per_lane(tuning.monitor_high, pair)
+            if low:
+                writes.append((lane_address(pair, lane.MONITOR_LOW), low))
+            writes.append((lane_address(pair, lane.MONITOR_HIGH), high))
+            for tap, value in enumerate(fit["ffe"]):
+                coefficient = int(np.clip(round(value * 1024), -2048, 2047))
+                if coefficient:
+                    writes.append((lane_address(pair, lane.FFE_TAP + tap), coefficient << 8))
+            for tap, value in enumerate(fit["dfe"]):
+                coefficient = int(np.clip(round(value * 512), -512, 511))
+                if coefficient:
+                    writes.append((lane_address(pair, lane.DFE_TAP + tap), coefficient << 10))
+        writes.append((crosstalk_address(crosstalk.CONTROL),
+                       int(tuning.adapt) | tuning.crosstalk_step << 4))
+        for victim, fit in enumerate(self.fit):
+            for position in range(3):
+                number = 3 * victim + position
+                if fit["codes"][position] != 3:
+                    writes.append((crosstalk_address(crosstalk.OFFSET + number),
+                                   fit["codes"][position]))
+                for tap, value in enumerate(fit["crosstalk"][position]):
+                    coefficient = int(np.clip(round(value * 4096), -2048, 2047))
+                    if coefficient:
+                        writes.append((crosstalk_address(crosstalk.TAP + 4 * number + tap),
+                                       coefficient << 8))
+        return writes
+
+    def initial_tap(self, address):
+        for written, data in self.blocks[0]:
+            if written == address:
+                return data
+        return 0
+
+    # CONFIGURATION BLOCKS
+    def add_block(self, writes):
+        start = len(self.config)
+        self.blocks[start] = [(address, data & 0xFFFFFFFF) for address, data in writes]
+        self.config.extend(self.blocks[start])
+        self.config.append(BLOCK_END)
+        return start
+
+    # STIMULUS EDITS
+    def put_action(self, line, code, operand=0):
+        if self.action[line]:
+            raise CaseError(f"two actions on line {line}")
+        self.action[line] = code
+        self.operand[line] = operand
+        self.valid[:, line] = False
+
+    def configure(self, line, writes, held=False):
+        start = self.add_block(writes)
+        self.put_action(line, ACTION_CONFIG_HELD if held else ACTION_CONFIG, start)
+        return start
+
+    def read(self, line, group, addresses):
+        self.groups[group] = list(addresses)
+        self.put_action(line, ACTION_READ, group)
+
+    def gap(self, pairs, start, length):
+        for pair in pairs:
+            self.valid[pair, start : start + length] = False
+
+    def finish(self, last_valid):
+        """Ends traffic after last_valid, reads every tap and ends the stimulus."""
+        self.valid[:, last_valid:] = False
+        self.read(last_valid + 80, 0, self.final_reads())
+        self.put_action(self.lines - 1, ACTION_END)
+
+    def final_reads(self):
+        addresses = []
+        for pair in range(PAIRS):
+            addresses += [lane_address(pair, lane.FFE_TAP + tap) for tap in range(FFE_TAPS)]
+            addresses += [lane_address(pair, lane.DFE_TAP + tap) for tap in range(4)]
+            addresses += [lane_address(pair, lane.STATUS), lane_address(pair, lane.MONITOR_SUM)]
+        addresses += [crosstalk_address(crosstalk.TAP + tap) for tap in range(48)]
+        addresses += [top.LEADS, top.FIFO_EVENTS]
+        return addresses
+
+    # MARKERS
+    def transmit(self, pair, word):
+        return word - self.delay[pair] - self.first
+
+    def place_markers(self, first, last=None):
+        """Markers on every pair; first is the word of the eighth symbol on lane 0."""
+        last = self.lines if last is None else last
+        position = first
+        while position < last:
+            self.markers.append(position)
+            self.write_marker(range(PAIRS), position)
+            position += self.tuning.period
+
+    def write_marker(self, pairs, word):
+        """word is the eighth symbol on lane 0; other lanes follow at their own skew."""
+        index = self.transmit(0, word)
+        for pair in pairs:
+            self.data[pair, index - 7 : index + 1] = MARKER_CODES
+            if self.data[pair, index - 8] == 15:
+                self.data[pair, index - 8] = 3
+
+    def false_marker(self, pair, word):
+        """word is the eighth symbol on that lane."""
+        index = self.transmit(pair, word)
+        self.false_markers.add((pair, index))
+        self.data[pair, index - 7 : index + 1] = MARKER_CODES
+        if self.data[pair, index - 8] == 15:
+            self.data[pair, index - 8] = 3
+
+    def drop_marker(self, pair, word):
+        index = self.transmit(0, word)
+        self.data[pair, index - 7 : index + 1] = self.rng.integers(1, 15, size=8)
+
+    def marker_word(self, period, pair=0):
+        return self.markers[period] + self.skew[pair]
+
+    # BUILD
+    def stimulus(self):
+        self._remove_stray_markers()
+        sent = [self.channel.precode(row)[0] for row in self.data]
+        samples = self.channel.receive(sent, self.first, self.lines, self.upstream, self.noise,
+                                       self.rng)
+        return Stimulus(samples, self.valid.copy(), self.upstream.copy(), self.action.copy(),
+                        self.operand.copy())
+
+    def _remove_stray_markers(self):
+        wanted = set()
+        for word in self.markers:
+            wanted.add(self.transmit(0, word))
+        for pair in range(PAIRS):
+            row = self.data[pair]
+            match = np.ones(len(row) - 7, dtype=bool)
+            for position, code in enumerate(MARKER_CODES):
+                match &= row[position : len(row) - 7 + position] == code
+            for start in np.flatnonzero(match):
+                if start + 7 not in wanted and (pair, start + 7) not in self.false_markers:
+                    row[start + 3] = 7
+
+    def run(self):
+        stimulus = self.stimulus()
+        model = Chautauqua(FFE_TAPS)
+        self.result = model.run(stimulus, self.blocks, self.groups)
+        self.stimulus_data = stimulus
+        if self.check:
+            self.check(self.result)
+        return self.result
+
+    # REPORT
+    def report(self):
+        result = self.result
+        lines = []
+        valid = result.valid
+        checked = errors = 0
+        for pair in range(PAIRS):
+            words = np.arange(result.codes.shape[1])
+            index = words - self.delay[pair] - self.first
+            sent = self.data[pair, np.clip(index, 0, self.data.shape[1] - 1)]
+            mask = ~result.erasures[pair] & (index >= 0)
+            checked += int(mask.sum())
+            errors += int((result.codes[pair][mask] != sent[mask]).sum())
+        lines.append(f"decoded {checked} unerased symbols, {errors} differ from the data sent")
+        large = np.abs(result.unwrapped[valid]) > 16
+        lines.append(f"|D| > 16 on {large.mean():.1%} of valid symbols, "
+                     f"erased {result.erasures.mean():.1%} of all symbols")
+        levels = 2 * result.codes - 15
+        far = np.abs(result.unwrapped[:, :-1] - levels[:, :-1]) >= 32
+        lines.append(f"previous decision unwrapped away from its level for "
+                     f"{int((far & valid[:, 1:]).sum())} valid symbols")
+        lines.append("offsets " + " ".join(str(4 * code - 12) for fit in self.fit
+                                           for code in fit["codes"])
+                     + "; skew " + " ".join(str(value) for value in self.skew)
+                     + "; fit error " + " ".join(f"{fit['error']:.3f}" for fit in self.fit))
+        for start, kind, decision, first in result.alignment.searches:
+            lines.append(f"search from {start}: {kind} at {decision}, first markers {first}")
+        for segment in result.alignment.segments:
+            sent = [first - self.delay[pair] for pair, first in enumerate(segment.first)]
+            state = "aligned" if len(set(sent)) == 1 else "misaligned"
+            markers = sum(1 for word in segment.words if word >> 20 & 1)
+            lines.append(f"segment of {len(segment.words)} words, {state}, {markers} markers, "
+                         f"ends by {END_CODES[segment.end]}")
+        sums = {}
+        for index, total, frozen, converged in result.windows:
+            sums.setdefault((frozen, converged), []).append(total)
+        for state, totals in sorted(sums.items()):
+            lines.append(f"monitor windows frozen={int(state[0])} converged={int(state[1])}: "
+                         f"{len(totals)}, sums {min(totals)} to {max(totals)}")
+        return lines
+
+    # FILES
+    def write(self, folder):
+        folder.mkdir(parents=True, exist_ok=True)
+        stimulus = self.stimulus_data
+        result = self.result
+        expected = []
+        for segment in result.alignment.segments:
+            expected += segment.words + [segment.end]
+        taps = []
+        for group in sorted(result.reads):
+            _, values = result.reads[group]
+            taps += [(group, address, data) for address, data in values]
+
+        with open(folder / "stimulus.hex", "w") as handle:
+            for line in range(stimulus.lines):
+                handle.write(f"{encode_line(stimulus, line):020x}\n")
+        with open(folder / "config.hex", "w") as handle:
+            for address, data in self.config:
+                handle.write(f"{address:03x}{data:08x}\n")
+        with open(folder / "expected.hex", "w") as handle:
+            for word in expected:
+                handle.write(f"{word:06x}\n")
+        with open(folder / "taps.hex", "w") as handle:
+            for group, address, data in taps:
+                handle.write(f"{group:01x}{address:03x}{data & 0xFFFFFFFF:08x}\n")
+        meta = [stimulus.lines, len(self.config), len(expected), len(taps), self.tuning.period,
+                FFE_TAPS, 0, 0]
+        with open(folder / "meta.hex", "w") as handle:
+            for value in meta:
+                handle.write(f"{value:08x}\n")
+
+
+def encode_line(stimulus, line):
+    value = 0
+    action = int(stimulus.action[line])
+    if action:
+        value = int(stimulus.operand[line]) & 0xFFFF
+    else:
+        for pair in range(PAIRS):
+            low = int(stimulus.samples[pair, 2 * line]) & 0xFF
+            high = int(stimulus.samples[pair, 2 * line + 1]) & 0xFF
+            value |= (low | high << 8) << (16 * pair)
+    for pair in range(PAIRS):
+        value |= int(stimulus.valid[pair, line]) << (64 + pair)
+        value |= int(stimulus.upstream[pair, line]) << (68 + 2 * pair)
+    return value | action << 76
+
+
+# REPLAY FROM FILES
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def load(folder):
+    folder = Path(folder)
+    meta = read_hex(folder / "meta.hex")
+    lines = read_hex(folder / "stimulus.hex")
+    samples = np.zeros((PAIRS, 2 * len(lines)), dtype=np.int64)
+    valid = np.zeros((PAIRS, len(lines)), dtype=bool)
+    upstream = np.zeros((PAIRS, len(lines)), dtype=np.int64)
+    action = np.zeros(len(lines), dtype=np.int64)
+    operand = np.zeros(len(lines), dtype=np.int64)
+    for index, value in enumerate(lines):
+        action[index] = value >> 76 & 0xF
+        if action[index]:
+            operand[index] = value & 0xFFFF
+        for pair in range(PAIRS):
+            word = value >> (16 * pair) & 0xFFFF
+            samples[pair, 2 * index] = (word & 0xFF) - ((word & 0x80) << 1)
+            samples[pair, 2 * index + 1] = (word >> 8) - ((word & 0x8000) >> 7)
+            valid[pair, index] = value >> (64 + pair) & 1
+            upstream[pair, index] = value >> (68 + 2 * pair) & 3
+    stimulus = Stimulus(samples, valid, upstream, action, operand)
+
+    blocks = {}
+    start = 0
+    current = []
+    for index, value in enumerate(read_hex(folder / "config.hex")):
+        address, data = value >> 32, value & 0xFFFFFFFF
+        if (address, data) == BLOCK_END:
+            blocks[start] = current
+            start, current = index + 1, []
+        else:
+            current.append((address, data))
+
+    groups = {}
+    taps = []
+    for value in read_hex(folder / "taps.hex"):
+        group, address, data = value >> 44, value >> 32 & 0xFFF, value & 0xFFFFFFFF
+        groups.setdefault(group, []).append(address)
+        taps.append((group, address, data))
+    return meta, stimulus, blocks, groups, read_hex(folder / "expected.hex"), taps
+
+
+def replay(folder, extra=None):
+    """Runs the model from a case's files and compares its expected output and reads."""
+    meta, stimulus, blocks, groups, expected, taps = load(folder)
+    if extra:
+        stimulus = insert_invalid(stimulus, *extra)
+    result = Chautauqua(meta[5]).run(stimulus, blocks, groups)
+    words = []
+    for segment in result.alignment.segments:
+        words += segment.words + [segment.end]
+    reads = [(group, address, data & 0xFFFFFFFF) for group in sorted(result.reads)
+             for address, data in result.reads[group][1]]
+    same = words == expected and reads == taps
+    detail = "" if extra is None else f" with {extra[1]} invalid words added at line {extra[0]}"
+    print(f"{Path(folder).name}: replay{detail} {'matches' if same else 'DIFFERS'}")
+    return same
+
+
+def insert_invalid(stimulus, line, count):
+    def widen(array, axis_length, fill):
+        shape = list(array.shape)
+        shape[-1] = count * axis_length
+        return np.concatenate([array[..., : line * axis_length], np.full(shape, fill, array.dtype),
+                               array[..., line * axis_length :]], axis=-1)
+    return Stimulus(widen(stimulus.samples, 2, 0), widen(stimulus.valid, 1, False),
+                    widen(stimulus.upstream, 1, 0), widen(stimulus.action, 1, 0),
+                    widen(stimulus.operand, 1, 0))
+
+
+# CASES
+def base_settings(**changes):
+    return replace(ChannelSettings(), **changes)
+
+
+def case_workload():
+    builder = CaseBuilder("workload", 4800, base_settings(), 101, Tuning(period=1024))
+    builder.place_markers(420)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_valid_gaps():
+    builder = CaseBuilder("valid_gaps", 3300, base_settings(), 102)
+    builder.place_markers(400)
+    for start, length in ((650, 1), (1150, 1), (1300, 3), (1700, 1), (1704, 1), (2100, 16)):
+        builder.gap([1], start, length)
+
+    # one gap takes the marker of one period on pair 1 only
+    marker = builder.marker_word(4, 1)
+    builder.gap([1], marker - 10, 12)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_skew():
+    settings = base_settings(skew=(0, 6, 13, 20), fraction=(0.0, 0.4, 0.2, 0.7),
+                             fext_position=(0.35,) * 12)
+    builder = CaseBuilder("skew", 2500, settings, 103)
+    builder.place_markers(430)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_marker_loss():
+    settings = base_settings(skew=(0, 12, 100, 115), fraction=(0.0, 0.3, 0.5, 0.2), fext=0.012)
+    builder = CaseBuilder("marker_loss", 4300, settings, 104, Tuning(missed_limit=2))
+    builder.place_markers(400)
+    skew = builder.skew
+
+    # lane 2 misses the first marker, so the first search is discarded
+    builder.drop_marker(2, builder.markers[0])
+
+    # a false marker 80 symbols early on lane 2 is accepted, the framer misses twice
+    builder.false_marker(2, builder.marker_word(1, 2) - 80)
+
+    # a lone false marker on lane 3 times the discard so that the next search starts between
+    # the early lanes' markers and the late lanes' markers of one period
+    middle = (skew[1] + skew[2]) // 2
+    discard = builder.markers[4] + middle - top.RESTART_OFFSET
+    builder.false_marker(3, discard - top.SEARCH_WINDOW)
+
+    # ignored while aligned
+    builder.false_marker(1, builder.marker_word(6, 1) + 250)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_overflow():
+    builder = CaseBuilder("overflow", 3000, base_settings(), 105)
+    builder.place_markers(400)
+    stop = builder.markers[1] + 200
+    builder.configure(stop, [(top.CONTROL, 0b000)])
+    start = builder.markers[2] + 300
+    builder.configure(start, [(top.CONTROL, 0b010)])
+    status = [lane_address(pair, lane.STATUS) for pair in range(PAIRS)] + [top.FIFO_EVENTS]
+    builder.read(start + 300, 1, status)
+    builder.configure(start + 500, [(lane_address(pair, lane.STATUS), 0xC) for pair in range(PAIRS)]
+                      + [(top.FIFO_EVENTS, 0xFF)])
+    builder.read(start + 700, 2, status)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+FREEZE_NOISE = ((0, 0.02), (1300, 0.13), (1800, 0.28), (2150, 0.13), (2750, 0.02))
+
+
+def case_freeze():
+    def build(tuning):
+        builder = CaseBuilder("freeze", 3500, base_settings(), 106, tuning)
+        builder.place_markers(400)
+        for start, level in FREEZE_NOISE:
+            builder.noise[:, start:] = level
+        builder.finish(builder.lines - TAIL)
+        return builder
+
+    # thresholds halfway between the window sums that each noise level gives without freezing
+    calibration = build(Tuning(monitor_high=0xFFFFFF))
+    calibration.run()
+    edges = [start for start, _ in FREEZE_NOISE] + [calibration.lines]
+    levels = []
+    for pair, windows in enumerate(calibration.result.lane_windows):
+        medians = []
+        for number in range(3):
+            sums = [total for index, total, _, _ in windows
+                    if edges[number] + 200 <= index < edges[number + 1]]
+            medians.append(float(np.median(sums)))
+        levels.append(medians)
+    low = [int((medians[0] + medians[1]) / 2) for medians in levels]
+    high = [int((medians[1] + medians[2]) / 2) for medians in levels]
+    builder = build(Tuning(monitor_low=low, monitor_high=high))
+
+    # frozen in quiet traffic, kept frozen by the hysteresis at the middle level, released by
+    # the noise burst, then adapting at the middle level until quiet traffic freezes it again
+    builder.check = lambda result: check_freeze(result, edges)
+    return builder
+
+
+def check_freeze(result, edges):
+    wanted = [(True, True), (True, True), (False, False), (False, True), (True, True)]
+    for pair, windows in enumerate(result.lane_windows):
+        for number, state in enumerate(wanted):
+            found = [(frozen, converged) for index, _, frozen, converged in windows
+                     if edges[number] + 300 <= index < edges[number + 1]]
+            if state not in found[-1:]:
+                raise CaseError(f"lane {pair} monitor states {found} in stretch {number}")
+
+
+def case_upstream_mode():
+    builder = CaseBuilder("upstream_mode", 2600, base_settings(), 107)
+    builder.place_markers(400)
+    builder.gap(range(PAIRS), 1000, 120)
+    builder.configure(1040, [(top.CONTROL, 0b011)])
+    held = [lane_address(0, lane.FFE_TAP + tap) for tap in range(3, 9)]
+    held += [lane_address(2, lane.DFE_TAP), lane_address(3, lane.DFE_TAP + 1)]
+    held += [crosstalk_address(crosstalk.TAP + 16 + tap) for tap in range(4)]
+    builder.read(1300, 1, held)
+    builder.gap(range(PAIRS), 1700, 120)
+    builder.configure(1740, [(top.CONTROL, 0b010)])
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_tap_enable():
+    builder = CaseBuilder("tap_enable", 2500, base_settings(), 108)
+    builder.place_markers(400)
+    builder.gap(range(PAIRS), 1000, 330)
+    ffe = lane_address(1, lane.FFE_TAP + 5)
+    cross = [crosstalk_address(crosstalk.TAP + 4 * 7 + tap) for tap in range(4)]
+    writes = [(lane_address(1, lane.FFE_ENABLE), 0xFFFF & ~(1 << 5)),
+              (ffe, builder.initial_tap(ffe) + 0x2A5),
+              (crosstalk_address(crosstalk.FILTER_ENABLE), 0xFFF & ~(1 << 7))]
+    writes += [(address, builder.initial_tap(address) + 0x155 * (tap + 1))
+               for tap, address in enumerate(cross)]
+    builder.configure(1040, writes)
+    builder.read(1700, 1, [ffe, lane_address(1, lane.FFE_ENABLE),
+                           crosstalk_address(crosstalk.FILTER_ENABLE)] + cross)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+RESET_READS = [top.RESET_STATUS, top.MARKER_PERIOD, top.MISSED_LIMIT, top.LEADS,
+               lane_address(0, lane.CONTROL), lane_address(1, lane.MONITOR_HIGH),
+               lane_address(2, lane.FFE_TAP + 7), lane_address(3, lane.STATUS),
+               crosstalk_address(crosstalk.OFFSET + 5), crosstalk_address(crosstalk.TAP + 9)]
+
+
+def case_core_reset():
+    builder = CaseBuilder("core_reset", 3700, base_settings(), 109)
+    builder.place_markers(400)
+    for group, (reset, width) in enumerate(((1150, 1), (2186, 12)), start=1):
+        builder.put_action(reset, ACTION_CORE_RESET, width)
+        builder.read(reset + 1, group, RESET_READS)
+        builder.gap(range(PAIRS), reset + 8, 322)
+        builder.put_action(reset + 250, ACTION_CONFIG_HELD, 0)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+CFG_READS = [top.ID, top.RESET_STATUS, top.MARKER_PERIOD, top.LEADS,
+             lane_address(0, lane.ERASE_THRESHOLD), lane_address(1, lane.DFE_ENABLE),
+             lane_address(3, lane.FFE_LENGTH), crosstalk_address(crosstalk.OFFSET + 4)]
+
+
+def case_cfg_reset():
+    builder = CaseBuilder("cfg_reset", 2600, base_settings(), 110, Tuning(period=1024))
+    builder.place_markers(420)
+    for group, (reset, width) in enumerate(((1000, 1), (1900, 3)), start=1):
+        builder.put_action(reset, ACTION_CFG_RESET, width)
+        builder.read(reset + 1, group, CFG_READS)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_wrapped_decisions():
+    settings = base_settings(precoder=(0.9, 0.3), gain=0.62)
+    builder = CaseBuilder("wrapped_decisions", 2200, settings, 111)
+    builder.place_markers(400)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+CASE_LIST = [case_workload, case_valid_gaps, case_skew, case_marker_loss, case_overflow,
+             case_freeze, case_upstream_mode, case_tap_enable, case_core_reset, case_cfg_reset,
+             case_wrapped_decisions]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--robust", action="store_true",
+                        help="also replay each case with extra invalid words where the bench "
+                        "may add them")
+    arguments = parser.parse_args()
+    total = 0
+    for function in CASE_LIST:
+        name = function.__name__[len("case_"):]
+        if arguments.names and name not in arguments.names:
+            continue
+        started = time.time()
+        builder = function()
+        builder.run()
+        folder = CASES / name
+        builder.write(folder)
+        total += builder.lines
+        print(f"{name}: {builder.lines} cycles, {time.time() - started:.1f} s")
+        for line in builder.report():
+            print("    " + line)
+        if arguments.robust:
+            replay(folder)
+            for count in (1, 2, 3):
+                replay(folder, (0, count))
+            for line in np.flatnonzero(builder.action == ACTION_CONFIG_HELD):
+                for count in (1, 2, 5):
+                    replay(folder, (int(line) + 1, count))
+    print(f"total stimulus {total} cycles")
+
+
+if __name__ == "__main__":
+    main()

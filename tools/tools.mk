@@ -1,0 +1,99 @@
+# TOOLS
+# Synthesis is gatesyn, layout is laypnr under OpenROAD-flow-scripts, and
+# equivalence is eqcheck. Everything that names them stays in this folder.
+FLOW_HOME ?= /opt/orfs/flow
+SYNTHESIS_EXE   ?= gatesyn
+LAYOUT_EXE      ?= /usr/local/bin/laypnr
+EQUIVALENCE_EXE ?= eqcheck
+PICTURE_EXE     ?= openroad
+SIGNOFF_HOME    ?= /opt/signoff
+
+# SYNTHESIS
+# $(call synthesize,LEVEL)
+define synthesize
+	@mkdir -p $(BUILD)/$1/synth
+	@echo "synthesis of $1"
+	cd $(BUILD)/$1/synth && env SYNTH_TOP=$1 SYNTH_OUT=$(abspath $(BUILD)/$1/synth) \
+	  SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
+	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$($1_BLACKBOXES)" \
+	  SYNTH_PARAMETERS="$($1_PARAMETERS)" SYNTH_SOURCES="$(abspath $($1_SOURCES))" \
+	  SYNTH_SDC=$(abspath $($1_SDC)) SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_RESETS="$($1_RESETS)" \
+	  SYNTH_NETLIST=$(abspath $(BUILD)/$1/synth.v) \
+	  $(SYNTHESIS_EXE) --run-record run.json $(CURDIR)/tools/synth.tcl > synth.log 2>&1 \
+	  || { tail -30 synth.log; exit 1; }
+endef
+
+# LAYOUT
+# $(call layout,LEVEL,ORFS TARGETS)
+define layout
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk FLOW_DIR=$(CURDIR)/flow \
+	  BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD)/$1/orfs) \
+	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
+	  SDC_FILE=$(abspath $($1_SDC)) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
+	  DONT_USE_CELLS="$(DONT_USE)" $2
+endef
+
+# $(call layout_script,LEVEL,SCRIPT,LOG,SETTINGS) runs one of the flow's own scripts
+define layout_script
+	@cd $(BUILD)/$1 && env FLOW_DIR=$(CURDIR)/flow LEVEL=$1 RESULTS=$(abspath $(BUILD)/$1/orfs/results/asap7/$1/base) \
+	  SDC_FILE=$(abspath $($1_SDC)) CELL_LIBS="$(CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" TYPICAL_CELL_LIBS="$(TYPICAL_CELL_LIBS)" \
+	  EXTRA_LIBS="$($1_EXTRA_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $4 \
+	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(CURDIR)/$2 > $3 2>&1 \
+	  || { tail -30 $3; exit 1; }
+endef
+
+# PLACED DESIGN CHECK
+# $(call check_placed,LEVEL): the flow's own check, then the session's log for
+# constraints that matched nothing (laypnr warns of them as "not found" or
+# "does nothing").
+define check_placed
+	$(call layout_script,$1,flow/check_place.tcl,check_place.log)
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(BUILD)/$1/check_place.log; then \
+	  echo "FAIL constraints of $($1_SDC) match nothing"; exit 1; fi
+endef
+
+# EQUIVALENCE
+# $(call equivalence,LEVEL): the placed netlist, scan outputs removed and
+# scan_en held at 0, against the RTL. eqcheck refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with inputs below.
+EQUIVALENCE_LIBS = $(CELL_LIBS) $(SRAM_LIBS) $($1_EQUIVALENCE_LIBS)
+define equivalence
+	rm -rf $(BUILD)/$1/eqcheck && mkdir -p $(BUILD)/$1/eqcheck/in
+	$(SYNTHESIS_EXE) ref --top $1 $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
+	  $(addprefix --blackbox ,$($1_BLACKBOXES)) --remove-port scan_out \
+	  --findings $(BUILD)/$1/eqcheck/in/findings.txt -o $(BUILD)/$1/eqcheck/in/ref.v \
+	  $($1_SOURCES) > $(BUILD)/$1/eqcheck/ref.log 2>&1 || { tail $(BUILD)/$1/eqcheck/ref.log; exit 1; }
+	$(call layout_script,$1,flow/write_netlist.tcl,eqcheck/netlist.log)
+	python3 tools/remove_ports.py $(BUILD)/$1/eqcheck/placed_full.v $(BUILD)/$1/eqcheck/in/placed.v scan_out
+	cp -r $(BUILD)/$1/synth/stages $(BUILD)/$1/eqcheck/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$1'"; \
+	  echo "verilog_design2_top: '$1'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma),$(foreach lib,$(EQUIVALENCE_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(subst $(eval) ,$(comma),$(foreach clock,$($1_CLOCKS),'$(clock)'))]"; \
+	  $(if $(word 2,$($1_CLOCKS)),echo "control_rule: off";) \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "report_json: 'report.json'"; } > $(BUILD)/$1/eqcheck/job.yaml
+	cd $(realpath $(BUILD))/$1/eqcheck && $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; tail -3 eqcheck.log; \
+	  if [ $$status -ne 0 ]; then echo "FAIL equivalence of $1 (exit $$status)"; exit 1; fi
+endef
+comma := ,
+
+# PICTURE
+# laypnr draws no pictures, so OpenROAD itself reads the placed DEF.
+define picture
+	cd $(BUILD)/$(TOP) && env QT_QPA_PLATFORM=offscreen \
+	  PICTURE_LEFS="$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(abspath $(BUILD)/$(part)/abstract/$(part).lef))" \
+	  PICTURE_DEF=placed.def PICTURE_FILE=$(TOP).png \
+	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+endef

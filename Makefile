@@ -1,0 +1,113 @@
+BUILD ?= build
+
+include flow/flow.mk
+include tools/tools.mk
+
+.PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
+all: place defs picture
+
+# CONTENT STAMPS
+# A stage reruns when the hash of its inputs changes, never on dates alone:
+# the stamp file is rewritten only when its content differs.
+# $(call stamp,FILE,INPUT FILES,SETTINGS TEXT)
+define stamp
+	@mkdir -p $(dir $1)
+	@{ for file in $2; do printf '%s  %s\n' "$$(sha256sum < $$file | cut -d' ' -f1)" "$$file"; done; \
+	   printf '%s\n' '$3'; } > $1.new
+	@if cmp -s $1.new $1; then rm $1.new; else mv $1.new $1; echo "inputs changed: $1"; fi
+endef
+
+FLOORPLAN_SCRIPTS = flow/common.mk flow/floorplan_util.tcl flow/scan_swap.tcl
+PLACE_SCRIPTS     = flow/first_placement.tcl flow/scan_stitch.tcl flow/loop_region.tcl
+lane_FLOORPLAN       = flow/partition_pdn.tcl $(wildcard flow/lane/*)
+crosstalk_FLOORPLAN  = flow/partition_pdn.tcl $(wildcard flow/crosstalk/*)
+chautauqua_FLOORPLAN = $(wildcard flow/chautauqua/*) \
+  $(foreach part,$(PARTITIONS),$(addprefix $(BUILD)/$(part)/abstract/,$(part).lef $(part)_slow.lib $(part)_typical.lib $(part)_fast.lib))
+
+# STAGES OF ONE LEVEL
+define level_rules
+$(BUILD)/$1/stamps/synth: FORCE
+	$$(call stamp,$$@,$$($1_SOURCES) $$($1_SDC) tools/synth.tcl,$$(CELL_LIBS) $$(SRAM_LIBS) $$(DONT_USE) $$($1_BLACKBOXES) $$($1_PARAMETERS))
+
+$(BUILD)/$1/synth.v: $(BUILD)/$1/stamps/synth
+	$$(call synthesize,$1)
+
+$(BUILD)/$1/stamps/floorplan: $(BUILD)/$1/synth.v $$(filter $(BUILD)/%,$$($1_FLOORPLAN)) FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/synth.v $$($1_SDC) $$(FLOORPLAN_SCRIPTS) $$($1_FLOORPLAN),$$(DONT_USE))
+
+$(BUILD)/$1/floorplan.done: $(BUILD)/$1/stamps/floorplan
+	$$(call layout,$1,do-yosys)
+	$$(call layout,$1,do-1_synth)
+	$$(call layout,$1,do-floorplan)
+	touch $$@
+
+$(BUILD)/$1/stamps/place: $(BUILD)/$1/floorplan.done FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/stamps/floorplan $$(PLACE_SCRIPTS),)
+
+$(BUILD)/$1/place.done: $(BUILD)/$1/stamps/place
+	$$(call layout,$1,do-place)
+	touch $$@
+
+$(BUILD)/$1/placed.def: $(BUILD)/$1/place.done flow/export_def.tcl
+	$$(call layout_script,$1,flow/export_def.tcl,export_def.log)
+
+$(BUILD)/$1/check.done: $(BUILD)/$1/place.done flow/check_place.tcl
+	$$(call check_placed,$1)
+	touch $$@
+
+$(BUILD)/$1/eqcheck.done: $(BUILD)/$1/place.done flow/write_netlist.tcl
+	$$(call equivalence,$1)
+	touch $$@
+
+.PHONY: synth-$1 floorplan-$1 place-$1 def-$1 check-$1 eqcheck-$1
+synth-$1: $(BUILD)/$1/synth.v
+floorplan-$1: $(BUILD)/$1/floorplan.done
+place-$1: $(BUILD)/$1/place.done
+def-$1: $(BUILD)/$1/placed.def
+check-$1: $(BUILD)/$1/check.done
+eqcheck-$1: $(BUILD)/$1/eqcheck.done
+endef
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# PARTITION VIEWS FOR THE TOP
+define abstract_rules
+$(BUILD)/$1/abstract/$1.lef $(BUILD)/$1/abstract/$1_slow.lib $(BUILD)/$1/abstract/$1_typical.lib \
+    $(BUILD)/$1/abstract/$1_fast.lib &: \
+    $(BUILD)/$1/place.done flow/write_abstract.tcl
+	@mkdir -p $(BUILD)/$1/abstract
+	$$(call layout_script,$1,flow/write_abstract.tcl,abstract/lef.log,VIEW=lef)
+	$$(call layout_script,$1,flow/write_abstract.tcl,abstract/slow.log,VIEW=slow)
+	$$(call layout_script,$1,flow/write_abstract.tcl,abstract/typical.log,VIEW=typical)
+	$$(call layout_script,$1,flow/write_abstract.tcl,abstract/fast.log,VIEW=fast)
+
+.PHONY: abstract-$1
+abstract-$1: $(BUILD)/$1/abstract/$1.lef
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
+
+# WHOLE FLOW
+synth: $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+
+# The partitions go side by side at half the threads each.
+place:
+	$(MAKE) -j2 THREADS=4 $(addprefix place-,$(PARTITIONS))
+	$(MAKE) place-$(TOP)
+
+defs: place
+	$(MAKE) $(addprefix def-,$(LEVELS))
+
+picture: $(BUILD)/$(TOP)/$(TOP).png
+
+$(BUILD)/$(TOP)/$(TOP).png: $(BUILD)/$(TOP)/placed.def flow/picture.tcl
+	$(call picture)
+
+# CI: the lane through global placement, its checks, then its equivalence
+ci:
+	$(MAKE) check-lane
+	$(MAKE) eqcheck-lane
+
+clean:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+FORCE:

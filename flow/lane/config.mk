@@ -19,5 +19,5 @@ export SCAN_CHAINS = core_clk:0 core_clk:1 core_clk:2 core_clk:3
 
 # PLACEMENT
 export PLACE_DENSITY      = 0.62
-export LOOP_REGION_CELLS  = *u_dfe.*
+export LOOP_REGION_CELLS  = *u_dfe.u_loop.*
 export LOOP_REGION_DENSITY = 0.45

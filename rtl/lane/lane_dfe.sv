@@ -155,7 +155,7 @@ module lane_dfe (
   logic [5:0][15:0]  rows_tap2;
   logic [11:0]       base_next;
   logic [11:0]       base;
-  logic [15:0][9:0]  candidate;
+  logic [15:0][9:0]  candidate_next;
   logic [4:0]        window_valid_history;
 
   booth_partial_products #(.SAMPLE_WIDTH(8), .COEFF_WIDTH(10), .OUT_WIDTH(16)) u_booth_tap2 (
@@ -179,9 +179,7 @@ module lane_dfe (
     assign offset = unwrap_offset(LEVEL_CODE, base);
     assign feedback = level_term + offset_term(coefficient_tap1_20[8:0], offset);
 
-    always_ff @(posedge clock) begin
-      candidate[code] <= base_next[9:0] - feedback;
-    end
+    assign candidate_next[code] = base_next[9:0] - feedback;
   end
 
   always_ff @(posedge clock) begin
@@ -195,35 +193,15 @@ module lane_dfe (
   end
 
   // TAP 1 LOOP, EDGE 22
-  // The previous decision selects a candidate, and the slice is a bit select of
-  // its low ten bits. The select is a tree of conditionals, so equal candidates
-  // give a known result in four-state simulation even under an unknown decision.
-  logic [3:0]       decision;                   // q, level 2q+1
-  logic [7:0][9:0]  select_1;
-  logic [3:0][9:0]  select_2;
-  logic [1:0][9:0]  select_3;
-  logic [9:0]       wrapped;
+  logic [3:0] decision;                         // q, level 2q+1
+  logic [9:0] wrapped;
 
-  for (genvar pair = 0; pair < 8; pair++) begin : g_select_1
-    assign select_1[pair] = decision[0] ? candidate[2 * pair + 1] : candidate[2 * pair];
-  end
-
-  for (genvar pair = 0; pair < 4; pair++) begin : g_select_2
-    assign select_2[pair] = decision[1] ? select_1[2 * pair + 1] : select_1[2 * pair];
-  end
-
-  for (genvar pair = 0; pair < 2; pair++) begin : g_select_3
-    assign select_3[pair] = decision[2] ? select_2[2 * pair + 1] : select_2[2 * pair];
-  end
-
-  assign wrapped = decision[3] ? select_3[1] : select_3[0];
-
-  // The decision register has no reset, which would put a gate into the loop.
-  // Its start value has no effect, because the tap 1 coefficient resets to
-  // zero and so all sixteen candidates are equal until the tap moves.
-  always_ff @(posedge clock) begin
-    decision <= wrapped[9:6];
-  end
+  lane_dfe_loop u_loop (
+    .clock          (clock),
+    .candidate_next (candidate_next),
+    .decision       (decision),
+    .wrapped        (wrapped)
+  );
 
   always_ff @(posedge clock) begin
     if (reset) begin

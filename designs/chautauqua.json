@@ -1,0 +1,71 @@
+{
+  "top": "chautauqua",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/lane/*.sv",
+    "rtl/crosstalk/*.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.88236,
+      "target_ns": 1.88236
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "chautauqua_tb",
+    "files": [
+      "tb/chautauqua_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/chautauqua_model.py",
+  "macros": [
+    "fakeregfile_32x46",
+    "lane",
+    "crosstalk"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/chautauqua/config.mk",
+    "sdc": [
+      "constraints/chautauqua.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbols_per_pair_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Low Power 128-Tap Digital Adaptive Equalizer for Broadband Modems",
+      "Direct and Recursive Filters",
+      "An Optimized Architecture for Dynamic Reconfigurable FIR Filter in Speech Processing"
+    ]
+  }
+}

@@ -1,0 +1,56 @@
+{
+  "top": "crosstalk",
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/crosstalk/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.94118,
+      "target_ns": 0.94118
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "chautauqua_tb",
+    "files": [
+      "rtl/lane/*.sv",
+      "rtl/top/*.sv",
+      "tb/chautauqua_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_crosstalk"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/chautauqua_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/crosstalk/config.mk",
+    "sdc": [
+      "constraints/crosstalk.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "A Low Power 128-Tap Digital Adaptive Equalizer for Broadband Modems",
+      "Direct and Recursive Filters",
+      "An Optimized Architecture for Dynamic Reconfigurable FIR Filter in Speech Processing"
+    ]
+  }
+}

@@ -1,0 +1,20 @@
+# CHECKS ON EVERY LANDING
+CI_OUT      = $(BUILD)/ci
+CI_FUNCTION = lock,design,bench
+
+ci: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS)) ci-floorplan
+
+# function checks on the RTL
+ci-function-%:
+	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$*.function
+
+# early timing checks, on the placed lane and the other levels' netlists
+ci-early-lane: $(BUILD)/lane/placed.def
+	signoff run signoff/lane.toml --early $< --out $(CI_OUT)/lane.early
+
+ci-early-%: $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml --early $< --out $(CI_OUT)/$*.early
+
+# floorplan and scan targets of the placed lane
+ci-floorplan: $(BUILD)/lane/placed.def
+	python3 scripts/check_floorplan.py lane $<

@@ -1,0 +1,49 @@
+include = "signoff/chautauqua.limits.toml"
+design = "designs/chautauqua.json"
+related_clocks = [["core_clk", "cfg_clk"]]
+
+[files]
+synth = "build/chautauqua/synth.v"
+def = "build/chautauqua/final.def"
+gds = "build/chautauqua/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/chautauqua.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/chautauqua.shift.sdc"]
+
+# MACROS
+
+[[macro]]
+name = "lane"
+lef = "build/lane/abstract/lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
+
+[[macro]]
+name = "crosstalk"
+lef = "build/crosstalk/abstract/crosstalk.lef"
+gds = "build/crosstalk/final.gds"
+lib = { slow = "build/crosstalk/abstract/crosstalk_slow.lib", typical = "build/crosstalk/abstract/crosstalk_typical.lib", fast = "build/crosstalk/abstract/crosstalk_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["tb/fakeregfile_32x46.v"]
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# POWER
+
+[power]
+workload = "test=workload"

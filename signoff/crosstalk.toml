@@ -1,0 +1,57 @@
+include = "signoff/crosstalk.limits.toml"
+design = "designs/crosstalk.json"
+
+[files]
+synth = "build/crosstalk/synth.v"
+def = "build/crosstalk/final.def"
+gds = "build/crosstalk/final.gds"
+
+# MODES
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crosstalk.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crosstalk.shift.sdc"]
+
+# PORT BUDGETS
+# Scan ports are fed from top pins and get the top's budget and 150 ps of top wiring.
+# Every other port faces a lane or the top logic and gets 75% of the period outside.
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.530]
+output_ns = [0.0, 0.620]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 3.150]
+output_ns = [0.0, 3.150]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+input_pct = [0, 75]
+output_pct = [0, 75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# SCAN
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
+
+# POWER
+
+[power]
+workload = "test=workload"

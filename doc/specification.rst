@@ -613,7 +613,7 @@ Top registers
      - ``RESET_STATUS``
      - cfg
      - [0] a core reset was seen (sticky, write 1 to clear), [1] the core is in reset (live)
-     - bit 0 clear
+     - bit 0 set, because a core reset may have passed unseen
    * - 0x010
      - ``CONTROL``
      - core
@@ -670,10 +670,14 @@ every cycle unless it is being held:
    each lane's marker arrives, the first for each lane. When 240 cycles have
    passed since the first recorded marker and not all four are recorded, the
    search is discarded and a new one starts at step 1. When all four are
-   recorded within 240 cycles of the first (240 included), the lead of lane
-   ``p`` is ``t_max - t_p``.
-4. Hold: lane ``p`` is not popped for its lead, so every lane is then at the
-   symbol after its marker.
+   recorded within 240 cycles of the first (240 included), the search is
+   accepted, and the lead of lane ``p`` is ``t_max - t_p``.
+4. Hold: from its own marker on, lane ``p`` is not popped, so it waits for its
+   lead. The three symbols that were already in flight behind the marker are
+   kept in a short tail register of the lane's stream. From the cycle after
+   acceptance all lanes are popped again, and every lane resumes at the symbol
+   after its marker. The state reads 3 (search) until the first marker and 4
+   (hold) from the first marker to acceptance or discard.
 5. Aligned: all lanes are popped together. Every cycle with all four
    ``deskew_valid`` high gives ``decoder_valid`` high with pair ``p``'s symbol
    on ``decoder_symbols[4p+3:4p]`` and its erasure on ``decoder_erasures[p]``.

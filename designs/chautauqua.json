@@ -37,10 +37,24 @@
       "tb/chautauqua_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=valid_gaps",
+      "+test=skew",
+      "+test=marker_loss",
+      "+test=overflow",
+      "+test=freeze",
+      "+test=upstream_mode",
+      "+test=tap_enable",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=wrapped_decisions",
+      "+test=axi"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/chautauqua_model.py",

@@ -25,11 +25,25 @@
       "tb/chautauqua_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "plusargs": [
-      "+test=workload"
+    "data": [
+      "tests/cases"
     ],
-    "instance": "dut.u_crosstalk"
+    "plusargs": [
+      "+test=workload",
+      "+test=valid_gaps",
+      "+test=skew",
+      "+test=marker_loss",
+      "+test=overflow",
+      "+test=freeze",
+      "+test=upstream_mode",
+      "+test=tap_enable",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=wrapped_decisions",
+      "+test=axi"
+    ],
+    "instance": "dut.u_crosstalk",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/chautauqua_model.py",

@@ -649,8 +649,9 @@ domain always sees it.
        (taps, enables and status included), the register-bus master, the
        search and the framer
      - the AXI4-Lite slave, the bridge, ``ID`` and ``RESET_STATUS``
-     - ``decoder_valid`` low. No AXI4-Lite transfer is accepted on any
-       channel. ADC and upstream words are not taken.
+     - ``decoder_valid`` low. No AXI4-Lite access to a core window is
+       accepted, while ``ID`` and ``RESET_STATUS`` are still answered
+       (``RESET_STATUS`` reads 0b11). ADC and upstream words are not taken.
      - The top's core logic leaves reset on the second ``core_clk`` edge
        after ``core_rst_n`` is sampled high, the lanes and the crosstalk
        partition on the fourth. The slave takes new accesses from the first
@@ -667,9 +668,9 @@ domain always sees it.
        once the register-bus master, seen from ``cfg_clk``, is idle.
 
 After a core reset ``align_enable`` is set again, so a new search starts as
-soon as the top leaves reset. The DFE decision history starts from a fixed
-state, and the model reaches the same state only after at least 64 words with
-valid low. Every test run therefore begins with at least 64 invalid words.
+soon as the top leaves reset. Every test run begins with at least 64 invalid
+words, so the FFE and crosstalk windows hold zeros before the first valid
+word.
 
 Requests that meet
 ------------------
@@ -696,8 +697,8 @@ Requests that meet
      - The same in all three orders. The write is taken once both have been
        seen, with ``s_axi_awready`` and ``s_axi_wready`` raised together.
    * - An AXI4-Lite access and a core reset
-     - No transfer is accepted while the core is in reset. An access to a
-       core window that was accepted before the bridge saw the reset ends
+     - No access to a core window is accepted while the core is in reset. An
+       access to a core window that was accepted before the bridge saw the reset ends
        with SLVERR (read data zero), whether or not it had reached the
        register-bus master, and a write of it may be lost. An access to
        ``ID`` or ``RESET_STATUS`` completes normally.

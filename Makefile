@@ -19,7 +19,8 @@ define stamp
 endef
 
 FLOORPLAN_SCRIPTS = flow/common.mk flow/floorplan_util.tcl flow/scan_swap.tcl
-PLACE_SCRIPTS     = flow/first_placement.tcl flow/scan_stitch.tcl flow/loop_region.tcl
+PLACE_SCRIPTS     = flow/first_placement.tcl flow/scan_stitch.tcl flow/loop_region.tcl \
+                    flow/place_repair.tcl
 lane_FLOORPLAN       = flow/partition_pdn.tcl $(wildcard flow/lane/*)
 crosstalk_FLOORPLAN  = flow/partition_pdn.tcl $(wildcard flow/crosstalk/*)
 chautauqua_FLOORPLAN = $(wildcard flow/chautauqua/*) \
@@ -103,10 +104,16 @@ picture: $(BUILD)/$(TOP)/$(TOP).png
 $(BUILD)/$(TOP)/$(TOP).png: $(BUILD)/$(TOP)/placed.def flow/picture.tcl
 	$(call picture)
 
-# CI: the lane through global placement, its checks, then its equivalence
-ci:
-	$(MAKE) check-lane
-	$(MAKE) eqcheck-lane
+# CI
+# The lane through placement, its check and its equivalence, and a placed DEF
+# of every level for the early sign-off runs. Runs that go side by side take
+# half the threads each.
+.PHONY: ci-layout
+ci: ci-layout
+ci-layout:
+	$(MAKE) -j2 THREADS=4 check-lane place-crosstalk
+	$(MAKE) -j2 THREADS=4 eqcheck-lane place-$(TOP)
+	$(MAKE) $(addprefix check-,$(filter-out lane,$(LEVELS))) $(addprefix def-,$(LEVELS))
 
 clean:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

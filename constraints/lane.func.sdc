@@ -32,7 +32,10 @@ set wiring 150  ;# from a top pin to the partition
 set neighbour [expr {0.75 * $period}]  ;# another partition or the top logic
 
 # ADC face
-set_input_delay {*}$core -max [expr {380 + $wiring}] [get_ports {adc_data[*] adc_valid}]
+# Pairs 1 and 3 run along the row channel, and the placed top measured 177 and
+# 288 ps of wire to them, so the ADC ports carry 300 ps of top wiring.
+set adc_wiring 300
+set_input_delay {*}$core -max [expr {380 + $adc_wiring}] [get_ports {adc_data[*] adc_valid}]
 set_input_delay {*}$core -min 0 [get_ports {adc_data[*] adc_valid}]
 
 # upstream face

@@ -88,3 +88,117 @@ proc instances_of_master { pattern } {
 proc microns { value } {
   return [expr { $value / double([[ord::get_db_block] getDbUnitsPerMicron]) }]
 }
+
+# Instances whose names begin with one of the prefixes, and the plain cells
+# that serve only them
+proc members_of { prefixes } {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach prefix $prefixes {
+      if { [string equal -length [string length $prefix] $prefix $name] } {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  return [concat $found [glue_of $found]]
+}
+
+# Synthesis leaves some logic of the modules at the top level, under plain
+# names. A fence keeps such cells out, so every group of them that connects
+# only to one region's cells joins that region.
+proc glue_of { members } {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set glue [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![$inst isBlock] && [string first . [$inst getName]] < 0 } {
+      dict set glue $inst 1
+    }
+  }
+  set seen [dict create]
+  set found {}
+  dict for {start unused} $glue {
+    if { [dict exists $seen $start] } {
+      continue
+    }
+    set component {}
+    set waiting [list $start]
+    set only_members 1
+    set touches_member 0
+    dict set seen $start 1
+    while { [llength $waiting] > 0 } {
+      set inst [lindex $waiting end]
+      set waiting [lrange $waiting 0 end-1]
+      lappend component $inst
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net == "NULL" || [$iterm getSigType] != "SIGNAL" } {
+          continue
+        }
+        if { [llength [$net getBTerms]] > 0 } {
+          set only_members 0
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if { [dict exists $inside $neighbour] } {
+            set touches_member 1
+          } elseif { [dict exists $glue $neighbour] } {
+            if { ![dict exists $seen $neighbour] } {
+              dict set seen $neighbour 1
+              lappend waiting $neighbour
+            }
+          } else {
+            set only_members 0
+          }
+        }
+      }
+    }
+    if { $only_members && $touches_member } {
+      lappend found {*}$component
+    }
+  }
+  return $found
+}
+
+proc area_of { insts } {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr { $area + [microns [$master getWidth]] * [microns [$master getHeight]] }]
+  }
+  return $area
+}
+
+# Fence on rows and sites, inside the given bounds, for the instances whose
+# names begin with one of the prefixes. No other cell may enter it.
+proc fence { name prefixes x0 y0 x1 y1 } {
+  set row [lindex [[ord::get_db_block] getRows] 0]
+  set site_width [microns [[$row getSite] getWidth]]
+  set row_height [microns [[$row getSite] getHeight]]
+  set members [members_of $prefixes]
+  if { [llength $members] == 0 } {
+    error "no instance for region $name"
+  }
+  set x0 [expr { ceil($x0 / $site_width - 1e-6) * $site_width }]
+  set x1 [expr { floor($x1 / $site_width + 1e-6) * $site_width }]
+  set y0 [expr { ceil($y0 / $row_height - 1e-6) * $row_height }]
+  set y1 [expr { floor($y1 / $row_height + 1e-6) * $row_height }]
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { round($x0 * $unit) }] [expr { round($y0 * $unit) }] \
+    [expr { round($x1 * $unit) }] [expr { round($y1 * $unit) }]
+  set group [odb::dbGroup_create $region ${name}_group]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  set area [area_of $members]
+  puts [format "Region %s: %d cells, %.1f um2 in %.2f x %.2f um at (%.2f, %.2f), %.0f%%" \
+    $name [llength $members] $area [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] $x0 $y0 \
+    [expr { 100.0 * $area / (($x1 - $x0) * ($y1 - $y0)) }]]
+}

@@ -17,13 +17,14 @@ name = "shift"
 sdc = ["constraints/lane.shift.sdc"]
 
 # PORT BUDGETS
-# A port fed from a top pin gets the top's budget and 150 ps of top wiring. A port that
-# faces another partition or the top logic gets 75% of the period outside the lane.
+# A port fed from a top pin gets the top's budget and the top wiring (300 ps for ADC,
+# 150 ps for upstream symbols). A port that faces another partition or the top logic
+# gets 75% of the period outside the lane.
 
 [[timing.port]]
 name = "adc_*"
 modes = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.0, 0.680]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 

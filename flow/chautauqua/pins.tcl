@@ -1,43 +1,80 @@
-source $::env(FLOW_DIR)/floorplan_util.tcl
-
-set die [[ord::get_db_block] getDieArea]
-set width  [microns [$die xMax]]
-set height [microns [$die yMax]]
+source $::env(FLOW_DIR)/chautauqua/geometry.tcl
 
 # WEST: ADC, CLOCKS AND RESETS
-# Pairs 0 and 2 face their lanes. Pairs 1 and 3 and the clocks run along the
-# channel between the two rows.
-place_ports_between 0 [expr { 0.08 * $height }] 0 [expr { 0.38 * $height }] \
-  [ports_matching {adc2_*}] M4
-place_ports_between 0 [expr { 0.39 * $height }] 0 [expr { 0.48 * $height }] \
+# Pairs 0 and 2 stand level with their lane's own ADC pins. Pairs 1 and 3,
+# the clocks and the resets enter at the row channel and follow it, pair 1
+# on the side of the north row and pair 3 on the side of the south row.
+foreach pair {0 2} {
+  foreach port [ports_matching adc${pair}_*] {
+    lassign [partition_pin_location u_lane$pair [string map [list adc$pair adc] $port]] x y
+    place_pin -pin_name $port -layer M4 -location [list 0 $y] -force_to_die_boundary
+  }
+}
+set row_channel [expr { $south_row + $lane_height }]
+place_ports_between 0 [expr { $row_channel + 0.5 }] 0 [expr { $row_channel + 4.5 }] \
   [ports_matching {adc3_*}] M4
-place_ports_between 0 [expr { 0.485 * $height }] 0 [expr { 0.515 * $height }] \
+place_ports_between 0 [expr { $row_channel + 4.8 }] 0 [expr { $row_channel + 6.0 }] \
   [ports_matching {core_rst_n core_clk cfg_clk cfg_rst_n}] M4
-place_ports_between 0 [expr { 0.52 * $height }] 0 [expr { 0.61 * $height }] \
+place_ports_between 0 [expr { $row_channel + 6.3 }] 0 [expr { $row_channel + 10.3 }] \
   [ports_matching {adc1_*}] M4
-place_ports_between 0 [expr { 0.62 * $height }] 0 [expr { 0.92 * $height }] \
-  [ports_matching {adc0_*}] M4
 
 # NORTH: AXI4-LITE
-place_ports_between [expr { 0.03 * $width }] $height [expr { 0.47 * $width }] $height \
+# Over the strip between u_lane1 and the notch, where the slave sits
+place_ports_between [expr { $notch_x - 45.0 }] $die_height [expr { $notch_x - 1.0 }] $die_height \
   [ports_matching {s_axi_*}] M5
 
-# NOTCH: UPSTREAM SYMBOLS, EACH NEAREST ITS LANE
-# The pins stand just inside the inner edges, half a pin length in.
+# NOTCH: UPSTREAM SYMBOLS
+# Pins on an inner edge stand half a pin length inside it. Pair 1 is level
+# with u_lane1's upstream pins. Pair 0 enters at the north margin, which it
+# follows west to the channel beside u_lane0. Pair 2 enters at the inner
+# corner, the point nearest u_lane2, and pair 3 just east of u_lane3.
 set inside 0.042
-set notch_x [expr { 0.5 * $width - $inside }]
-set notch_y [expr { 0.5 * $height - $inside }]
-place_ports_between $notch_x [expr { 0.80 * $height }] $notch_x [expr { 0.84 * $height }] \
-  [ports_matching {upstream0_*}] M4 0
-place_ports_between $notch_x [expr { 0.56 * $height }] $notch_x [expr { 0.60 * $height }] \
-  [ports_matching {upstream1_*}] M4 0
-place_ports_between [expr { 0.51 * $width }] $notch_y [expr { 0.53 * $width }] $notch_y \
-  [ports_matching {upstream2_*}] M5 0
-place_ports_between [expr { 0.61 * $width }] $notch_y [expr { 0.64 * $width }] $notch_y \
-  [ports_matching {upstream3_*}] M5 0
+foreach pair {0 1 2 3} {
+  set ports($pair) [ports_matching upstream${pair}_*]
+}
+set level [partition_pins_middle u_lane1 upstream_symbol*]
+place_ports_between [expr { $notch_x - $inside }] [expr { $level - 0.6 }] \
+  [expr { $notch_x - $inside }] [expr { $level + 0.6 }] $ports(1) M4 0
+place_ports_between [expr { $notch_x - $inside }] [expr { $die_height - $north_margin + 0.3 }] \
+  [expr { $notch_x - $inside }] [expr { $die_height - 0.3 }] $ports(0) M4 0
+place_ports_between [expr { $notch_x + 0.5 }] [expr { $notch_y - $inside }] \
+  [expr { $notch_x + 1.5 }] [expr { $notch_y - $inside }] $ports(2) M5 0
+set lane3_east [lindex [planned_box u_lane3] 2]
+place_ports_between [expr { $lane3_east + 1.0 }] [expr { $notch_y - $inside }] \
+  [expr { $lane3_east + 2.0 }] [expr { $notch_y - $inside }] $ports(3) M5 0
 
-# SOUTH: SCAN IN THE WEST PART, DECODER UNDER THE TOP LOGIC
-place_ports_between [expr { 0.02 * $width }] 0 [expr { 0.23 * $width }] 0 \
-  [ports_matching {scan_en scan_in* scan_out*}] M5
-place_ports_between [expr { 0.78 * $width }] 0 [expr { 0.97 * $width }] 0 \
+# SOUTH: DECODER UNDER THE SLOT
+place_ports_between [expr { $lane3_east + 1.0 }] 0 [expr { $die_width - 1.0 }] 0 \
   [ports_matching {decoder_*}] M5
+
+# SOUTH: SCAN IN THE WEST HALF
+# Each chain's pins stand under the partition pin that they feed, or at the
+# middle of the south edge for a partition beyond it. The top's own chains and
+# scan_en take the last places. Pins closer than the pitch are pushed east.
+set pitch 0.48
+set targets {}
+for { set chain 0 } { $chain < 20 } { incr chain } {
+  if { $chain < 16 } {
+    set partition u_lane[expr { $chain / 4 }]
+    set pin "scan_in\[[expr { $chain % 4 }]\]"
+  } else {
+    set partition u_crosstalk
+    set pin "scan_in\[[expr { $chain - 16 }]\]"
+  }
+  set x [lindex [partition_pin_location $partition $pin] 0]
+  lappend targets [list $chain [expr { min($x, $notch_x - 14.0) }]]
+}
+lappend targets [list 20 [expr { $notch_x - 5.0 }]] [list 21 [expr { $notch_x - 4.0 }]]
+set next 1.0
+foreach target [lsort -real -index 1 $targets] {
+  lassign $target chain x
+  set x [expr { max($x, $next) }]
+  place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list $x 0] -force_to_die_boundary
+  place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr { $x + $pitch }] 0] \
+    -force_to_die_boundary
+  set next [expr { $x + 2 * $pitch }]
+}
+if { $next > $notch_x - 1.0 } {
+  error "scan pins reach past the middle of the south edge"
+}
+place_pin -pin_name scan_en -layer M5 -location [list [expr { $notch_x - 1.0 }] 0] -force_to_die_boundary

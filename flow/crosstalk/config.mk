@@ -3,11 +3,11 @@ export DESIGN_NICKNAME = crosstalk
 include $(FLOW_DIR)/common.mk
 
 # FLOORPLAN
-# Sized for 50% from the first synthesis, which is far above the plan's
-# estimate. The lane's outline should match it, so that the six slots of the
-# top are equal.
-export DIE_AREA  = 0 0 108.000 108.000
-export CORE_AREA = 1.080 1.080 106.920 106.920
+# One lane high and about two lanes wide, so that it fills the south row
+# between u_lane2 and u_lane3 and lies under u_lane1. The width holds the
+# synthesized cells at 50% in a core of the lane's height.
+export DIE_AREA  = 0 0 151.200 72.360
+export CORE_AREA = 1.080 1.080 150.120 71.280
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL     = $(FLOW_DIR)/crosstalk/pins.tcl
 export PDN_TCL           = $(FLOW_DIR)/partition_pdn.tcl

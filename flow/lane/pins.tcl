@@ -9,7 +9,9 @@ place_ports_on_side south 0.54 0.78 {crosstalk_correction*}
 place_ports_on_side south 0.82 0.96 {scan_in[2] scan_out[2] scan_in[3] scan_out[3]}
 
 # WEST: ADC
-place_ports_on_side west 0.30 0.70 {adc_data* adc_valid}
+# Low on the face, next to the crosstalk face: every lane has that face on the
+# row channel, which pairs 1 and 3 follow from the west edge.
+place_ports_on_side west 0.03 0.25 {adc_data* adc_valid}
 
 # EAST: REGISTER BUS, DESKEW STREAM, UPSTREAM
 place_ports_on_side east 0.04 0.50 {reg_*}

@@ -755,11 +755,74 @@ Floorplan
 ---------
 
 The outline is L-shaped. The upstream transmitter takes the north-east
-quarter, so the notch is exactly that quarter of the bounding box. Six equal
-slots fill the L: ``u_lane0`` and ``u_lane1`` in the north-west quarter, and
-``u_lane2``, ``u_crosstalk``, ``u_lane3`` and the top logic along the south.
-``u_crosstalk`` touches every lane, through one channel at most. Plain channels
-between partitions are at most 12 um wide.
+quarter, so the notch is exactly that quarter of the bounding box. Both rows
+have the lane's height. The south row holds, from west to east, ``u_lane2``,
+``u_crosstalk``, ``u_lane3`` and a narrow slot for the top's search and
+framer above the decoder pins. The north row, inside the north-west quarter,
+holds ``u_lane0`` and ``u_lane1`` and a strip for the AXI4-Lite slave and the
+register-bus master. ``u_crosstalk`` lies under ``u_lane1`` and touches
+``u_lane0`` at a corner, so every lane is within one channel of it.
 
-The outline, the partition sizes and the channel widths are derived from the
-measured areas (see ``runs/``) and fixed at RTL freeze.
+The plan had six equal slots. The crosstalk partition measured about twice the
+planned cells (run 01), and equal slots sized for it broke the channel limit
+and missed timing by 234 ps on long wires (run 02). The slots are therefore
+sized from the measured areas:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Size (um)
+   * - Lane core
+     - 2,365 um2 of base cells, 1.08 times that for the final revision, plus
+       the 102 um2 SRAM, at 54%: 4,920 um2
+     - 70.20 x 70.20 (die 72.36)
+   * - Crosstalk core
+     - 5,201 um2 of cells at 50% (10,403 um2) at the lane's core height
+     - 149.04 x 70.20 (die 151.20 x 72.36)
+   * - Width
+     - 2.16 west margin, two lanes, crosstalk, two channels of 10.8, 15.12 slot
+     - 334.80
+   * - Height
+     - 1.08 south margin, two lanes, 10.8 row channel, 4.32 north margin
+     - 160.92
+   * - Notch
+     - north-east quarter, inner corner at (167.40, 80.46)
+     - 167.40 x 80.46
+
+Every channel between partitions is 10.8 um, under the specification's 12 um.
+The base lane starts at 50% and the final lane at about 54%. Lanes 0 and 1
+stand in N orientation and lanes 2 and 3 in FS, so every lane's crosstalk face
+meets the row channel. The crosstalk partition's ports face each lane.
+
+Pins: ADC pairs 0 and 2 on the west edge level with their lanes, pairs 1 and 3
+on the west edge at the row channel, which they follow to their lanes; clocks
+and resets at the row channel; the upstream symbols on the notch's inner
+edges, each nearest its lane; the decoder outputs on the south edge under the
+slot; AXI4-Lite on the north edge over the strip; scan on the south edge, west
+part.
+
+The crosstalk partition was to be laid out as a victim-by-aggressor array.
+Fencing its aggressor columns raised the estimated wire length by half and
+the worst congestion from 0.91 to 3.39 of capacity, so its cells are placed
+freely.
+
+Budgets across levels
+~~~~~~~~~~~~~~~~~~~~~
+
+A partition port that faces another partition or the top's logic gets 75% of
+the period as outside delay, which leaves 25% for the partition's own register
+path and 50% for the top wire. An upstream input gets the outside delay plus
+150 ps of top wiring. An ADC input gets the outside delay plus 300 ps, because
+pairs 1 and 3 follow the row channel: the placed top measured 177 ps of wire to
+lane 1 and 288 ps to lane 3. Flat timing across the hierarchy checks the
+result.
+
+Power
+~~~~~
+
+Partitions use M1 to M6 with supply pins on M6. The top adds M7 straps over
+everything and joins the partitions' M6 pins. The static drop budget of 3% per
+rail is split into 2% inside each partition and 1% at the top. Each SRAM
+counts 2 mW.

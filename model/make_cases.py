@@ -445,6 +445,10 @@ def case_valid_gaps():
     # one gap takes the marker of one period on pair 1 only
     marker = builder.marker_word(4, 1)
     builder.gap([1], marker - 10, 12)
+
+    # then short gaps on each other pair alone
+    for pair, start, length in ((0, 2550, 2), (3, 2650, 1), (2, 2800, 4)):
+        builder.gap([pair], start, length)
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -452,8 +456,18 @@ def case_valid_gaps():
 def case_skew():
     settings = base_settings(skew=(0, 6, 13, 20), fraction=(0.0, 0.4, 0.2, 0.7),
                              fext_position=(0.35,) * 12)
-    builder = CaseBuilder("skew", 2500, settings, 103)
+    builder = CaseBuilder("skew", 5300, settings, 103)
     builder.place_markers(430)
+
+    # every filter then steps through the other six window offsets and back,
+    # with a short gap on one pair in each step, so every window position is used
+    codes = [builder.fit[victim]["codes"][position] for victim in range(PAIRS) for position in range(3)]
+    for step, start in enumerate((1100, 1600, 2150, 2650, 3150, 3650, 4150), start=1):
+        # twelve writes take about 150 cycles, all inside the gap
+        builder.gap(range(PAIRS), start, 300)
+        builder.configure(start + 40, [(crosstalk_address(crosstalk.OFFSET + number), (code + step) % 7)
+                                       for number, code in enumerate(codes)])
+        builder.gap([step % PAIRS], start + 400, 3)
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -498,7 +512,7 @@ def case_overflow():
     return builder
 
 
-FREEZE_NOISE = ((0, 0.02), (1300, 0.13), (1800, 0.28), (2150, 0.13), (2750, 0.02))
+FREEZE_NOISE = ((0, 0.02), (1300, 0.13), (1800, 0.45), (2150, 0.13), (2750, 0.02))
 
 
 def case_freeze():
@@ -562,14 +576,17 @@ def case_tap_enable():
     builder.place_markers(400)
     builder.gap(range(PAIRS), 1000, 330)
     ffe = lane_address(1, lane.FFE_TAP + 5)
-    cross = [crosstalk_address(crosstalk.TAP + 4 * 7 + tap) for tap in range(4)]
-    writes = [(lane_address(1, lane.FFE_ENABLE), 0xFFFF & ~(1 << 5)),
+    last = lane_address(1, lane.FFE_TAP + FFE_TAPS - 1)
+    cross = [crosstalk_address(crosstalk.TAP + 4 * held + tap) for held in (7, 8) for tap in range(4)]
+    # the last tap is held at zero, so its Booth digits are all zero under traffic
+    writes = [(lane_address(1, lane.FFE_ENABLE), ((1 << FFE_TAPS) - 1) & ~(1 << 5) & ~(1 << (FFE_TAPS - 1))),
               (ffe, builder.initial_tap(ffe) + 0x2A5),
-              (crosstalk_address(crosstalk.FILTER_ENABLE), 0xFFF & ~(1 << 7))]
-    writes += [(address, builder.initial_tap(address) + 0x155 * (tap + 1))
+              (last, 0),
+              (crosstalk_address(crosstalk.FILTER_ENABLE), 0xFFF & ~(1 << 7) & ~(1 << 8))]
+    writes += [(address, builder.initial_tap(address) + 0x155 * (tap % 4 + 1))
                for tap, address in enumerate(cross)]
     builder.configure(1040, writes)
-    builder.read(1700, 1, [ffe, lane_address(1, lane.FFE_ENABLE),
+    builder.read(1700, 1, [ffe, last, lane_address(1, lane.FFE_ENABLE),
                            crosstalk_address(crosstalk.FILTER_ENABLE)] + cross)
     builder.finish(builder.lines - TAIL)
     return builder

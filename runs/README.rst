@@ -1,0 +1,92 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at SS
+(0.63 V, 100 C) with 5% derates and 28 ps of setup uncertainty. Hold,
+overflow and DRC are given once a run reaches the clock tree, global route
+and detailed route. Area is the placed cell area of the level's own cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01
+     - lane, 16 taps
+     - placement
+     - -1.4
+     - -1.8
+     - not run
+     - not run
+     - not run
+     - 2,263 (synthesis)
+   * - 01
+     - lane, 20 taps
+     - placement
+     - -23.7
+     - not recorded
+     - not run
+     - not run
+     - not run
+     - 2,553 (synthesis)
+   * - 02
+     - crosstalk
+     - placement
+     - +18.6
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,201 (synthesis)
+   * - 02
+     - chautauqua, equal slots
+     - placement
+     - -233.7
+     - -11,710
+     - not run
+     - not run
+     - not run
+     - 274 (synthesis, own logic)
+   * - 03
+     - lane
+     - placement
+     - +0.1
+     - 0
+     - not run
+     - not run
+     - not run
+     - 2,467 (synthesis, with SRAM)
+   * - 03
+     - crosstalk
+     - placement
+     - +16.5
+     - 0
+     - not run
+     - not run
+     - not run
+     - 5,201 (synthesis)
+   * - 03
+     - chautauqua, sized slots
+     - placement
+     - +48.1
+     - 0
+     - not run
+     - 0 (trial global route)
+     - not run
+     - 293 (synthesis, own logic)
+
+Records:
+
+- ``01-first-synthesis.rst``: cell counts and the choice of 20 FFE taps.
+- ``02-equal-slots.rst``: the plan's six equal slots, which broke the channel
+  limit and missed timing by 234 ps.
+- ``03-revised-floorplan.rst``: slots sized from the measured areas; every
+  level meets setup at placement.
+- ``04-verification.rst``: testbench, coverage and mutant runs.

@@ -48,20 +48,26 @@ The survivors got better tests:
   that case failed on the RTL because twelve AXI writes outlast a 120-cycle
   gap; the gaps are now 300 cycles.
 - The FFE's last tap now stands at zero for part of the tap-enable case, so
-  every Booth digit of it sees a zero coefficient.
+  its Booth digits see a zero coefficient. The mutant aimed at (a digit of
+  the last tap's product forced to 2X) still survives, and we have not found
+  why.
 
-Mutants that stay alive, with the reason:
+Mutants that stay alive, by level, with the reason as far as it is known:
 
-- A Booth negation that picks -0X for the digit 111 (lane, crosstalk): the
-  product is the same, and only switching power differs.
-- ``deskew_symbol`` loaded without a pop (lane): the top reads the stream only
-  with ``deskew_valid``, so no chip output changes.
-- The reset of a lane's ``reg_ack`` and of a crosstalk ``correction_valid``:
-  both are cleared by their inputs within a cycle while the bench holds every
-  ADC valid low after reset.
-- A crosstalk window valid bit at delay 13 for one filter and offset, and a
-  Booth digit of one crosstalk product that needs a coefficient of 0.03 or
-  more, which the cases' crosstalk never reaches.
+- lane: a Booth negation that picks -0X for the digit 111 (the product is the
+  same, only switching power differs); ``deskew_symbol`` loaded without a pop
+  (the top reads the stream only with ``deskew_valid``, so no chip output
+  changes); the reset of ``reg_ack`` (its input clears it within a cycle); the
+  last FFE tap's digit above; an overflow event in the cycle of a flush
+  (control).
+- crosstalk: the reset value of one ``correction_valid`` (masked while every
+  ADC valid is low after reset); the -0X negation again; a Booth digit that
+  needs a coefficient of 0.03 or more, which the cases' crosstalk never
+  reaches; a window valid bit at delay 13 of one filter, which the offset
+  sweep was meant to reach.
+- chautauqua (draw of the earlier cases): one crosstalk window valid bit, the
+  AXI slave's idle term, the marker detector's valid-and-unerased term, and
+  the reset of a lane's FFE valid pipeline.
 
 Weaknesses seen by fault injection into copies of the RTL: the saturation of
 an LMS accumulator is never reached in any case (the one uncovered branch at

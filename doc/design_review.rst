@@ -145,5 +145,65 @@ register windows.
        symbols before it were valid.
      - ``valid_gaps``
 
+Changes after the first layouts
+-------------------------------
+
+The measured sizes changed the floorplan and the budgets across levels, and
+the first RTL settled the deskew and alignment details (flush and overflow
+ports, the hold from each lane's own marker). These changes got the same kind
+of review, from the requirements and the specification alone. It found C1 to
+C5. The floorplan arithmetic, the port budgets, the adaptation bound, the FFE
+and crosstalk latencies and the decision-valid gating held up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - Markers on lane 0 at cycle 100 and on lanes 1 to 3 at cycle 110. From
+       111 every lane is popped again, but lane 0's ``deskew_valid`` stays low
+       for its first cycles, which the text read as an underflow that restarts
+       the search. The first output cycle after acceptance was undefined.
+     - serious
+     - The specification now ties an underflow to the cycle in which a pop's
+       symbol is due, and defines the framer's stream as each lane's tail
+       register followed by its port. The RTL already worked so.
+     - ``marker_loss``, ``workload``
+   * - C2
+     - The DFE update of symbol 100 lands at edge 124, and symbol 104 reads
+       taps 1 and 2 at edge 125, which gives Δ = 4 for those taps against the
+       specified 5.
+     - serious
+     - The specification now states that taps 1 and 2 are read from copies
+       registered at edge 20, as the RTL does, which keeps Δ = 5.
+     - every vector run (final taps compared bit for bit)
+   * - C3
+     - With pops, the head prefetch word can hold a single entry, so 271
+       entries are usable, and the stated worst case of 24 + 240 + 8 = 272
+       would overflow.
+     - minor
+     - The worst case is 25 + 241 = 266 of 271, which fits. The specification
+       now gives these figures.
+     - ``marker_loss`` (leads up to 117), ``overflow``
+   * - C4
+     - ``u_crosstalk`` does not touch ``u_lane0`` at a corner: the two are one
+       10.8 x 10.8 um channel apart diagonally, and lane 3's crosstalk nets run
+       about 81 um.
+     - minor
+     - The text now says one channel diagonally. The extra wire costs about
+       100 ps against 470 ps of budget.
+     - run 03 (placed top meets setup)
+   * - C5
+     - 106 AXI4-Lite pins do not fit the 9.72 um strip at two-track spacing.
+     - minor
+     - The pins stand on the north edge from x = 122 to 166 um, over the east
+       part of ``u_lane1`` and the strip.
+     - ``scripts/check_floorplan.py`` (pin sides), run 03
+
 Later work that changes the architecture gets the same review before its
 design work starts.

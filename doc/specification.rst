@@ -318,6 +318,11 @@ symbols ``j <= k - Δ``:
 A host write to an accumulator in the cycle of an LMS update wins, and that
 update is lost.
 
+The DFE's taps 1 and 2 are used at edge 21, one edge later than taps 3 and 4,
+so they are read from copies of their accumulators registered at edge 20.
+That keeps Δ = 5 for all four. The echo coefficients are read in the cycle
+that ends at edge 18.
+
 Lane pipeline
 ~~~~~~~~~~~~~
 
@@ -368,8 +373,8 @@ Deskew FIFO
 The FIFO stores symbols as 5-bit entries (``sym`` in bits 3:0, erasure in bit
 4). A packing register collects eight entries and writes them as one word of
 the 32x46 SRAM (entry ``i`` at bits 5i+4:5i, bits 45:40 zero). The read side
-prefetches up to two words into registers. The FIFO therefore holds at most
-256 + 8 + 16 = 280 symbols.
+prefetches up to two words into registers. The SRAM and the prefetch
+registers hold 256 + 16 = 272 symbols, and the packing register up to 7 more.
 
 - One entry is written every cycle. When a word is complete and the SRAM is
   full, the word is dropped, ``STATUS.overflow`` is set and
@@ -387,7 +392,8 @@ prefetches up to two words into registers. The FIFO therefore holds at most
   data, so the top's fill of 24 cycles is safe.
 - A completed word is dropped when the SRAM holds 32 words, even if a read
   happens in the same cycle. With no pops, the first word is dropped 280
-  entries after a flush.
+  entries after a flush. While the FIFO is popped, the head prefetch word may
+  hold a single entry, so 271 entries are usable.
 
 Lane registers
 ~~~~~~~~~~~~~~
@@ -678,21 +684,27 @@ every cycle unless it is being held:
    acceptance all lanes are popped again, and every lane resumes at the symbol
    after its marker. The state reads 3 (search) until the first marker and 4
    (hold) from the first marker to acceptance or discard.
-5. Aligned: all lanes are popped together. Every cycle with all four
-   ``deskew_valid`` high gives ``decoder_valid`` high with pair ``p``'s symbol
+5. Aligned: all lanes are popped together. The framer's stream of each lane
+   is its tail register followed by its port, so the first output cycle
+   after acceptance carries the symbol after each lane's marker. Every cycle
+   in which all four framer streams hold a valid symbol gives
+   ``decoder_valid`` high with pair ``p``'s symbol
    on ``decoder_symbols[4p+3:4p]`` and its erasure on ``decoder_erasures[p]``.
    Every ``MARKER_PERIOD`` symbols after the accepted marker the framer
    expects the next one. If all four lanes show it, ``decoder_marker`` is high
    with its eighth symbol and the missed count is cleared. Otherwise the
    missed count rises, and at ``MISSED_LIMIT`` a new search starts at step 1.
 
-A new search also starts at step 1 when a lane overflows, when a popped lane
-gives ``deskew_valid`` low, on a write of the restart bit, and on reset.
+A new search also starts at step 1 when a lane overflows, when a pop finds its
+lane's FIFO empty (``deskew_valid`` low in the cycle in which that pop's
+symbol is due, pop to data being a fixed pipeline), on a write of the restart
+bit, and on reset.
 Because every search begins with a flush, the backlog of an earlier hold cannot
 stay in a FIFO. Because a search ends 240 cycles after its first marker, and
 the marker period is at least 512, markers of different periods cannot be
-paired. The lead is at most 240, and the FIFO holds 24 + 240 + 8 = 272 of its
-280 entries at most. Pop to data is a fixed pipeline of two registers, so the
+paired. The lead is at most 240. A lane then holds at most the flush-cycle
+entry and the fill (25) plus 241 cycles without a pop, 266 of its 271 usable
+entries. Pop to data is a fixed pipeline of three cycles, so the
 leads are exact.
 
 ``decoder_valid`` is low in every state but Aligned, and ``decoder_symbols``,
@@ -760,8 +772,9 @@ have the lane's height. The south row holds, from west to east, ``u_lane2``,
 ``u_crosstalk``, ``u_lane3`` and a narrow slot for the top's search and
 framer above the decoder pins. The north row, inside the north-west quarter,
 holds ``u_lane0`` and ``u_lane1`` and a strip for the AXI4-Lite slave and the
-register-bus master. ``u_crosstalk`` lies under ``u_lane1`` and touches
-``u_lane0`` at a corner, so every lane is within one channel of it.
+register-bus master. ``u_crosstalk`` lies under ``u_lane1``, beside ``u_lane2`` and
+``u_lane3``, and one 10.8 um channel diagonally from ``u_lane0``, so every
+lane is within one channel of it.
 
 The plan had six equal slots. The crosstalk partition measured about twice the
 planned cells (run 01), and equal slots sized for it broke the channel limit
@@ -800,7 +813,8 @@ Pins: ADC pairs 0 and 2 on the west edge level with their lanes, pairs 1 and 3
 on the west edge at the row channel, which they follow to their lanes; clocks
 and resets at the row channel; the upstream symbols on the notch's inner
 edges, each nearest its lane; the decoder outputs on the south edge under the
-slot; AXI4-Lite on the north edge over the strip; scan on the south edge, west
+slot; AXI4-Lite (106 pins) on the north edge over the east part of ``u_lane1``
+and the strip (x from 122 to 166 um); scan on the south edge, west
 part.
 
 The crosstalk partition was to be laid out as a victim-by-aggressor array.

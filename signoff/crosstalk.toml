@@ -55,3 +55,10 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["reg_write_data"]
+reason = "no crosstalk register is wider than 20 bits, so write data bits 31:20 are unread"

@@ -87,3 +87,10 @@ build = '''sed -i -E "/ fakeregfile_32x46 /s/\) (N|FS) ;/) E ;/" build/lane/plac
 command = "python3 scripts/check_floorplan.py lane --only macros/orientation"
 says = "FAIL  macros/orientation"
 needs = ["build/lane/placed.def"]
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["upstream_symbol", "reg_write_data"]
+reason = "the upstream symbols are read only by the final revision's echo canceller, and no lane register uses write data bits 31:24"

@@ -3,6 +3,7 @@ BUILD ?= build
 include flow/flow.mk
 include tools/tools.mk
 include scripts/ci.mk
+include scripts/checks.mk
 
 .PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
 all: place defs picture

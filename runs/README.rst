@@ -90,3 +90,4 @@ Records:
 - ``03-revised-floorplan.rst``: slots sized from the measured areas; every
   level meets setup at placement.
 - ``04-verification.rst``: testbench, coverage and mutant runs.
+- ``05-own-checks.rst``: scan shift, four-state reset and adaptation bound.

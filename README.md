@@ -27,7 +27,8 @@ Every open sign-off item stands in [signoff/pending](signoff/pending).
 
 Each figure names its run in [runs/](runs/). The placement figures (runs 01
 to 03) were made on the RTL and flow of commit 50e867e, the verification
-figures (run 04) on commit 3cd84f3. The picture above is `make picture`'s
+figures (run 04) on commit 3cd84f3, and the own checks (run 05) on commit
+1eadb2b. The picture above is `make picture`'s
 drawing of run 03's placed top.
 
 | Target (specification) | Limit | Measured | Run |
@@ -38,7 +39,7 @@ drawing of run 03's placed top.
 | Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | in the SDC, met | SDC accepted by the early check at every level; met at the top's placement | 03 |
 | Throughput | 1.0 symbol per pair per cycle | 1.0 (`FIGURE symbols_per_pair_per_cycle`, workload run) | 04 |
 | DFE tap 1 in one cycle | one-cycle loop | `lane_dfe_loop`: decision, 16:1 select, wrap, slice; lane meets setup at placement | 03 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles by the pipeline (edges 22 to 25); no own timing check yet | spec |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the synthesized netlists | 05 |
 | Lane utilization | 54% (final revision) | base 50.1% at the floorplan, final about 53.9% | 03 |
 | Crosstalk utilization | 50% | 49.7% at the floorplan | 03 |
 | Channels between partitions | <= 12 um | 10.8 um | 03 |
@@ -49,6 +50,8 @@ drawing of run 03's placed top.
 | Coverage | 90% lines and branches | 100% lines, 96 to 99.3% branches | 04 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26, crosstalk 26, top 29 of 30; control 19, 20, 17 of 20 | 04 |
 | Equivalence | placed netlist equal to the RTL | proved at every level | 03 |
+| Scan | full scan, 22 chains, one clock each | 22 chains shift through in simulation (lane 4 x 595, crosstalk 4 x 926, top 589 and 85) | 05 |
+| Reset | no control output unknown after reset | none at any level (four-state simulation of the netlists) | 05 |
 | DRC, LVS, antennas, power grid | clean | not run (no routed layout yet) | |
 
 ## Building and testing
@@ -64,6 +67,7 @@ to a cache folder.
 | `make ci` | the test command: sign-off's lock, design and bench checks at every level, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the layout picture |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `eqcheck-`, `def-`) |
+| `make checks` | the project's own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` from the reference model |
 
 A stage is redone only when the content of its inputs changes.

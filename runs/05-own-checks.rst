@@ -49,3 +49,20 @@ Each check was seen to fail on a damaged input:
 
 Not run: the scan and four-state checks on routed netlists, which do not
 exist yet.
+
+The checks that CI runs on the placed lane were seen to fail in the same way
+when the flow was first built:
+
+- ``flow/check_place.tcl`` on a placed lane with the SRAM turned R90 and moved
+  out of the core, three open VSS pins and an SDC line naming a missing port:
+  ``FAIL macro ... stands in R90, not N or FS``, ``... leaves the core``,
+  ``FAIL 3 supply pins are not connected``, ``FAIL placement: DPL-0033``, and
+  the missing port in the log, which the check turns into a failure;
+- the equivalence check with one NAND2 of the placed lane turned into an
+  AND2: not equivalent, exit 1;
+- ``scripts/check_floorplan.py`` on damaged lane DEFs (a turned SRAM, a pin on
+  the wrong side and on M7, a cut scan chain) and on made-up top DEFs (a wide
+  channel, a turned lane, swapped scan outputs, a chain on the wrong clock, a
+  rectangular outline, scan pins east of the middle): each failed its own
+  item. The turned SRAM is also a ``[[fault]]`` of the lane's sign-off
+  configuration.

@@ -4,6 +4,7 @@ include flow/flow.mk
 include tools/tools.mk
 include scripts/ci.mk
 include scripts/checks.mk
+-include flow/top_route.mk
 
 .PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
 all: place defs picture

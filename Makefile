@@ -5,6 +5,7 @@ include tools/tools.mk
 include scripts/ci.mk
 include scripts/checks.mk
 -include flow/top_route.mk
+include scripts/signoff.mk
 
 .PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
 all: place defs picture

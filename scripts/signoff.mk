@@ -1,0 +1,14 @@
+# SIGN-OFF OF EVERY LEVEL
+# The partitions run first, then the top against their views and runs. A whole
+# run needs about 15 GB, so the runs go one at a time.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+
+signoff: checks
+	$(MAKE) signoff-lane
+	$(MAKE) signoff-crosstalk
+	$(MAKE) signoff-$(TOP)
+
+$(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/synth.v
+	signoff run signoff/$*.toml
+
+signoff-$(TOP): $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)

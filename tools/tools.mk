@@ -24,14 +24,31 @@ define synthesize
 endef
 
 # LAYOUT
-# $(call layout,LEVEL,ORFS TARGETS)
+# $(call layout,LEVEL,ORFS TARGETS[,CONFIGURATION[,SETTINGS]])
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk FLOW_DIR=$(CURDIR)/flow \
+	  DESIGN_CONFIG=$(CURDIR)/$(or $3,flow/$1/config.mk) LEVEL=$1 FLOW_DIR=$(CURDIR)/flow \
 	  BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD)/$1/orfs) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
 	  SDC_FILE=$(abspath $($1_SDC)) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
-	  DONT_USE_CELLS="$(DONT_USE)" $2
+	  DONT_USE_CELLS="$(DONT_USE)" $4 $2
+endef
+
+# CLOCK TREE AND ROUTING
+# laypnr's tree builder spends skew on setup unless -max_skew bounds it. The
+# bound keeps the port registers near the mean arrival that the port budgets
+# count from, and the slew aim keeps clock pins under the sign-off limit.
+CLOCK_TREE_OPTIONS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60
+
+# Detailed routing takes a few ps of hold from registers that input ports feed,
+# which the global routes don't show. laypnr's own repair on extracted wires
+# mends them after the route.
+ROUTED_REPAIR = tools/routed_repair.tcl
+
+# $(call layout_late,LEVEL,ORFS TARGETS) runs the stages from the clock tree on
+define layout_late
+	$(call layout,$1,$2,flow/route.mk,CTS_ARGS="$(CLOCK_TREE_OPTIONS)" \
+	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(ROUTED_REPAIR) TIMING_SDC=$(abspath $($1_SDC)))
 endef
 
 # $(call layout_script,LEVEL,SCRIPT,LOG,SETTINGS) runs one of the flow's own scripts
@@ -97,3 +114,7 @@ define picture
 	  PICTURE_DEF=placed.def PICTURE_FILE=$(TOP).png \
 	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
 endef
+
+# The top balances its taps against the partitions' own trees itself, so
+# laypnr's tree builder must not delay one tree behind another for hold.
+TOP_CLOCK_TREE_OPTIONS = $(CLOCK_TREE_OPTIONS) -no_tree_balance

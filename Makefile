@@ -90,6 +90,52 @@ abstract-$1: $(BUILD)/$1/abstract/$1.lef
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call abstract_rules,$(part))))
 
+# CLOCK TREE, ROUTING AND GDS OF A PARTITION
+CLOCK_TREE_SCRIPTS   = flow/route.mk flow/clock_tree_prepare.tcl flow/clock_tree_repair.tcl
+ORFS_RESULTS  = $(BUILD)/$1/orfs/results/asap7/$1/base
+
+define route_rules
+$(BUILD)/$1/stamps/cts: $(BUILD)/$1/place.done FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/stamps/place $$($1_SDC) $$(CLOCK_TREE_SCRIPTS),$$(CLOCK_TREE_OPTIONS))
+
+$(BUILD)/$1/cts.done: $(BUILD)/$1/stamps/cts
+	$$(call layout_late,$1,do-cts)
+	touch $$@
+
+$(BUILD)/$1/global_route.done: $(BUILD)/$1/cts.done
+	$$(call layout_late,$1,do-5_1_grt)
+	touch $$@
+
+$(BUILD)/$1/stamps/route: $(BUILD)/$1/global_route.done FORCE
+	$$(call stamp,$$@,$(BUILD)/$1/stamps/cts $$(ROUTED_REPAIR),)
+
+$(BUILD)/$1/route.done: $(BUILD)/$1/stamps/route
+	$$(call layout_late,$1,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	touch $$@
+
+$(BUILD)/$1/final.def $(BUILD)/$1/final.gds &: $(BUILD)/$1/route.done
+	$$(call layout_late,$1,do-finish do-gds)
+	cp $(call ORFS_RESULTS,$1)/6_final.def $(BUILD)/$1/final.def
+	cp $(call ORFS_RESULTS,$1)/6_final.gds $(BUILD)/$1/final.gds
+
+# Views of the routed partition, each in a session of its own
+$(BUILD)/$1/views/$1.lef $(BUILD)/$1/views/$1_slow.lib $(BUILD)/$1/views/$1_typical.lib \
+    $(BUILD)/$1/views/$1_fast.lib &: $(BUILD)/$1/final.def flow/write_views.tcl
+	@mkdir -p $(BUILD)/$1/views
+	$$(call layout_script,$1,flow/write_views.tcl,views/lef.log,VIEW=lef)
+	$$(call layout_script,$1,flow/write_views.tcl,views/slow.log,VIEW=slow)
+	$$(call layout_script,$1,flow/write_views.tcl,views/typical.log,VIEW=typical)
+	$$(call layout_script,$1,flow/write_views.tcl,views/fast.log,VIEW=fast)
+
+.PHONY: cts-$1 global-route-$1 route-$1 gds-$1 views-$1
+cts-$1: $(BUILD)/$1/cts.done
+global-route-$1: $(BUILD)/$1/global_route.done
+route-$1: $(BUILD)/$1/route.done
+gds-$1: $(BUILD)/$1/final.gds
+views-$1: $(BUILD)/$1/views/$1.lef
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call route_rules,$(part))))
+
 # WHOLE FLOW
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

@@ -21,15 +21,15 @@ sdc = ["constraints/chautauqua.shift.sdc"]
 
 [[macro]]
 name = "lane"
-lef = "build/lane/abstract/lane.lef"
+lef = "build/lane/views/lane.lef"
 gds = "build/lane/final.gds"
-lib = { slow = "build/lane/abstract/lane_slow.lib", typical = "build/lane/abstract/lane_typical.lib", fast = "build/lane/abstract/lane_fast.lib" }
+lib = { slow = "build/lane/views/lane_slow.lib", typical = "build/lane/views/lane_typical.lib", fast = "build/lane/views/lane_fast.lib" }
 
 [[macro]]
 name = "crosstalk"
-lef = "build/crosstalk/abstract/crosstalk.lef"
+lef = "build/crosstalk/views/crosstalk.lef"
 gds = "build/crosstalk/final.gds"
-lib = { slow = "build/crosstalk/abstract/crosstalk_slow.lib", typical = "build/crosstalk/abstract/crosstalk_typical.lib", fast = "build/crosstalk/abstract/crosstalk_fast.lib" }
+lib = { slow = "build/crosstalk/views/crosstalk_slow.lib", typical = "build/crosstalk/views/crosstalk_typical.lib", fast = "build/crosstalk/views/crosstalk_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_32x46"

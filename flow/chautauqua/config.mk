@@ -21,8 +21,11 @@ export PDN_TCL             = $(FLOW_DIR)/chautauqua/pdn.tcl
 # The rows already stop 1 um short of each partition. The macro placer's own
 # halos (10 um by default) would be soft blockages over every channel.
 export MACRO_PLACE_HALO    = 0 0
-export ADDITIONAL_LEFS     = $(foreach part,lane crosstalk,$(BUILD_DIR)/$(part)/abstract/$(part).lef)
-export ADDITIONAL_LIBS     = $(foreach part,lane crosstalk,$(BUILD_DIR)/$(part)/abstract/$(part)_slow.lib)
+# The partitions' placed abstracts serve the placed top. The routed top reads
+# the views of the routed partitions (PARTITION_VIEWS = views).
+export PARTITION_VIEWS    ?= abstract
+export ADDITIONAL_LEFS     = $(foreach part,lane crosstalk,$(BUILD_DIR)/$(part)/$(PARTITION_VIEWS)/$(part).lef)
+export ADDITIONAL_LIBS     = $(foreach part,lane crosstalk,$(BUILD_DIR)/$(part)/$(PARTITION_VIEWS)/$(part)_slow.lib)
 
 # SCAN
 export SCAN_CHAINS = core_clk:20 cfg_clk:21

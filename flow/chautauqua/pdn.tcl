@@ -19,7 +19,7 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 # The stock vias between M6 and M7 stand closer than the V6 spacing rule allows.
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # PARTITIONS
 # The M7 straps join each partition's M6 supply pins.
@@ -31,4 +31,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 define_pdn_grid -name partitions -macro -cells [lsort -unique $partition_masters] \
   -voltage_domains CORE -grid_over_boundary
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}

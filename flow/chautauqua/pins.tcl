@@ -24,24 +24,50 @@ place_ports_between [expr { $notch_x - 45.0 }] $die_height [expr { $notch_x - 1.
   [ports_matching {s_axi_*}] M5
 
 # NOTCH: UPSTREAM SYMBOLS
-# Pins on an inner edge stand half a pin length inside it. Pair 1 is level
-# with u_lane1's upstream pins. Pair 0 enters at the north margin, which it
-# follows west to the channel beside u_lane0. Pair 2 enters at the inner
-# corner, the point nearest u_lane2, and pair 3 just east of u_lane3.
-set inside 0.042
+# Pair 1 is level with u_lane1's upstream pins. Pair 0 enters at the north
+# margin, which it follows west to the channel beside u_lane0. Pair 2 enters
+# at the inner corner, the point nearest u_lane2, and pair 3 just east of
+# u_lane3.
+# The notch is an obstruction on every layer, and a pin that ends on it
+# breaks the spacing to wide metal (0.072 um on M4), so the pins on the inner
+# edges end 0.096 um short of them. The pin placer moves no pin there onto a
+# track, so each is put on the track nearest its share of the span.
+set inside [expr { 0.096 + 0.042 }]
+proc place_ports_on_tracks { axis from to fixed ports layer } {
+  set block [ord::get_db_block]
+  set unit [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+  set tracks [expr { $axis == "x" ? [$grid getGridX] : [$grid getGridY] }]
+  set count [llength $ports]
+  set index 0
+  foreach port $ports {
+    set place [expr { ($from + ($to - $from) * ($index + 0.5) / $count) * $unit }]
+    set nearest [lindex $tracks 0]
+    foreach track $tracks {
+      if { abs($track - $place) < abs($nearest - $place) } {
+        set nearest $track
+      }
+    }
+    set place [expr { double($nearest) / $unit }]
+    set location [expr { $axis == "x" ? [list $place $fixed] : [list $fixed $place] }]
+    place_pin -pin_name $port -layer $layer -location $location
+    incr index
+  }
+}
 foreach pair {0 1 2 3} {
   set ports($pair) [ports_matching upstream${pair}_*]
 }
 set level [partition_pins_middle u_lane1 upstream_symbol*]
-place_ports_between [expr { $notch_x - $inside }] [expr { $level - 0.6 }] \
-  [expr { $notch_x - $inside }] [expr { $level + 0.6 }] $ports(1) M4 0
-place_ports_between [expr { $notch_x - $inside }] [expr { $die_height - $north_margin + 0.3 }] \
-  [expr { $notch_x - $inside }] [expr { $die_height - 0.3 }] $ports(0) M4 0
-place_ports_between [expr { $notch_x + 0.5 }] [expr { $notch_y - $inside }] \
-  [expr { $notch_x + 1.5 }] [expr { $notch_y - $inside }] $ports(2) M5 0
+place_ports_on_tracks y [expr { $level - 0.6 }] [expr { $level + 0.6 }] \
+  [expr { $notch_x - $inside }] $ports(1) M4
+place_ports_on_tracks y [expr { $die_height - $north_margin + 0.3 }] [expr { $die_height - 0.3 }] \
+  [expr { $notch_x - $inside }] $ports(0) M4
+place_ports_on_tracks x [expr { $notch_x + 0.5 }] [expr { $notch_x + 1.5 }] \
+  [expr { $notch_y - $inside }] $ports(2) M5
 set lane3_east [lindex [planned_box u_lane3] 2]
-place_ports_between [expr { $lane3_east + 1.0 }] [expr { $notch_y - $inside }] \
-  [expr { $lane3_east + 2.0 }] [expr { $notch_y - $inside }] $ports(3) M5 0
+# Pair 3 keeps clear of the M5 supply straps that end under the notch.
+place_ports_on_tracks x [expr { $lane3_east + 1.5 }] [expr { $lane3_east + 2.0 }] \
+  [expr { $notch_y - $inside }] $ports(3) M5
 
 # SOUTH: DECODER UNDER THE SLOT
 place_ports_between [expr { $lane3_east + 1.0 }] 0 [expr { $die_width - 1.0 }] 0 \

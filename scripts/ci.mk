@@ -1,6 +1,6 @@
 # CHECKS ON EVERY LANDING
 CI_OUT      = $(BUILD)/ci
-CI_FUNCTION = lock,design,bench,mutants
+CI_FUNCTION = lock,design,bench,mutants,coverage
 
 ci: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS)) ci-floorplan
 

@@ -81,6 +81,33 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0 (trial global route)
      - not run
      - 293 (synthesis, own logic)
+   * - 06
+     - lane
+     - GDS, sign-off
+     - +23.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router; drc passes (stock-rule markers not judged)
+     - 2,722 (placed, with SRAM)
+   * - 06
+     - crosstalk
+     - GDS
+     - +9.1
+     - 0
+     - +6.0 (FF)
+     - 3 edges, free tracks
+     - 0 router
+     - 5,773 (placed)
+   * - 07
+     - chautauqua
+     - GDS, flat timing
+     - +62.3 (own), +9.8 (flat)
+     - 0
+     - +15.6 (own), +13.8 (flat)
+     - 2 edges, free tracks
+     - 0 router
+     - 761.5 (placed, own logic)
 
 Records:
 
@@ -91,3 +118,5 @@ Records:
   level meets setup at placement.
 - ``04-verification.rst``: testbench, coverage and mutant runs.
 - ``05-own-checks.rst``: scan shift, four-state reset and adaptation bound.
+- ``06-routed-partitions.rst``: clock trees, routing and GDS of the partitions.
+- ``07-routed-top.rst``: the top on the routed partitions, and flat timing.

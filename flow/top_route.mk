@@ -65,7 +65,7 @@ $(BUILD)/$(TOP)/final.def $(BUILD)/$(TOP)/final.gds &: $(TOP_ROUTED)/route.done
 # Liberty of each corner in a session of its own, from the SDC without the
 # input driving cell
 TOP_VIEW_FILES = $(addprefix $(TOP_VIEWS)/$(TOP),.lef _slow.lib _typical.lib _fast.lib .v .spef .func.sdc .shift.sdc)
-$(TOP_VIEW_FILES) &: $(BUILD)/$(TOP)/final.def flow/top_write_views.tcl
+$(TOP_VIEW_FILES) &: $(BUILD)/$(TOP)/final.def flow/top_write_views.tcl flow/top_lef_outline.tcl
 	@mkdir -p $(TOP_VIEWS)
 	$(call top_script,flow/top_write_views.tcl,views/lef.log,VIEW=lef)
 	$(call top_script,flow/top_write_views.tcl,views/slow.log,VIEW=slow)

@@ -6,6 +6,7 @@ set view $::env(VIEW)
 if { $view == "lef" } {
   read_db $::env(RESULTS)/6_final.odb
   write_abstract_lef -bloat_occupied_layers views/chautauqua.lef
+  source $::env(FLOW_DIR)/top_lef_outline.tcl
   exit
 }
 

@@ -1,0 +1,15 @@
+name,figure,value
+lane,bench_cycles,9785
+lane,bench_symbols_per_pair_per_cycle,1
+lane,cell_area_um2,2722.41
+lane,core_area_um2,4928.04
+lane,die_area_um2,5235.97
+lane,excepted_endpoints,0
+lane,exceptions,2
+lane,hold_slack_ns,0.007445
+lane,period_ns,0.941176
+lane,power_mw,15.5866
+lane,setup_slack_ns,0.023945
+lane,synth_cells,16740
+lane,timed_endpoints,9470
+lane,wire_length_um,91680.2

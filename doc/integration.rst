@@ -14,7 +14,11 @@ Outline and neighbours
   abuts the analog front ends. The block has no shapes there.
 - The upstream symbols enter on the notch's inner edges. The transmitter
   drives them from its own registers on ``core_clk``, and the block counts
-  420 ps of outside delay for them.
+  420 ps of outside delay for them. Their pins stand on routing tracks and
+  end 0.096 um inside the notch's edges, because a pin that touches the edge
+  breaks the wide-metal spacing to the outline. The transmitter's wires must
+  reach that far into the outline, and the block's LEF leaves an access
+  channel in front of each pin.
 - The ADC buses enter on the west edge, the decoder outputs leave on the south
   edge under the east slot, and AXI4-Lite sits on the north edge over the
   strip between ``u_lane1`` and the notch.

@@ -3,7 +3,7 @@
 # run needs about 15 GB, so the runs go one at a time.
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
 
-signoff: checks
+signoff: checks flat-timing views-top $(addprefix views-,$(PARTITIONS))
 	$(MAKE) signoff-lane
 	$(MAKE) signoff-crosstalk
 	$(MAKE) signoff-$(TOP)

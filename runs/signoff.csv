@@ -1,4 +1,18 @@
 name,figure,value
+crosstalk,bench_cycles,9785
+crosstalk,bench_symbols_per_pair_per_cycle,1
+crosstalk,cell_area_um2,5772.81
+crosstalk,core_area_um2,10462.6
+crosstalk,die_area_um2,10940.8
+crosstalk,excepted_endpoints,0
+crosstalk,exceptions,2
+crosstalk,hold_slack_ns,0.005952
+crosstalk,period_ns,0.941176
+crosstalk,power_mw,15.0645
+crosstalk,setup_slack_ns,0.009082
+crosstalk,synth_cells,41076
+crosstalk,timed_endpoints,15122
+crosstalk,wire_length_um,227848
 lane,bench_cycles,9785
 lane,bench_symbols_per_pair_per_cycle,1
 lane,cell_area_um2,2722.41

@@ -56,3 +56,10 @@ workload = "test=workload"
 figure = "die_area_um2"
 min = 53875.9
 max = 53876.1
+
+# STRUCTURE
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored as the specification states"

@@ -120,3 +120,4 @@ Records:
 - ``05-own-checks.rst``: scan shift, four-state reset and adaptation bound.
 - ``06-routed-partitions.rst``: clock trees, routing and GDS of the partitions.
 - ``07-routed-top.rst``: the top on the routed partitions, and flat timing.
+- ``08-signoff.rst``: whole sign-off runs of every level.

@@ -1,4 +1,18 @@
 name,figure,value
+chautauqua,bench_cycles,9785
+chautauqua,bench_symbols_per_pair_per_cycle,1
+chautauqua,cell_area_um2,761.528
+chautauqua,core_area_um2,53876
+chautauqua,die_area_um2,53876
+chautauqua,excepted_endpoints,0
+chautauqua,exceptions,2
+chautauqua,hold_slack_ns,0.015584
+chautauqua,period_ns,0.941176
+chautauqua,power_mw,79.2274
+chautauqua,setup_slack_ns,0.06225
+chautauqua,synth_cells,1743
+chautauqua,timed_endpoints,3640
+chautauqua,wire_length_um,100240
 crosstalk,bench_cycles,9785
 crosstalk,bench_symbols_per_pair_per_cycle,1
 crosstalk,cell_area_um2,5772.81

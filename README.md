@@ -18,41 +18,48 @@ plan review is in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-The design is not signed off. The specification, the reference model, the
-RTL of every level, the testbench, the constraints of both modes and the flow
-through placement are in place, and every level is placed at full size on its
-floorplan with setup met at SS. Clock trees, routing, GDS, the sign-off runs
-of the layout, and the final revision with the echo canceller are open.
-Every open sign-off item stands in [signoff/pending](signoff/pending).
+Two of the three levels sign off. Whole `signoff run`s of the routed lane and
+of the routed crosstalk partition give SIGNOFF PASS (run 08). The top's whole
+run passed 28 checks, levels, DRC and LVS among them, and failed
+one: the structure check found the AXI byte address bits 1:0 unread, which
+the specification ignores. The configuration now lists them with that reason,
+and a structure run passes. A second whole run of the top, which alone can
+give SIGNOFF PASS, was running when this README was written (see run 08). The
+final revision with the echo canceller is not built.
 
-Each figure names its run in [runs/](runs/). The placement figures (runs 01
-to 03) were made on the RTL and flow of commit 50e867e, the verification
-figures (run 04) on commit 3cd84f3, and the own checks (run 05) on commit
-1eadb2b. The picture above is `make picture`'s
-drawing of run 03's placed top.
+RTL freeze: the RTL of commit 0bc8dbd is frozen. Every later change to `rtl/`
+names in its commit message the report, review or failing test that calls for
+it. The outline (specification, Floorplan) is a die-area goal at every level.
+
+Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
+RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
+1eadb2b, runs 06 and 07 on commit 56e350e, and run 08 on the layouts of
+commit e132bd3. The
+picture above is `make picture`'s drawing of run 03's placed top.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| `core_clk` at SS 0.63 V 100 C with 5% OCV, 28 ps setup uncertainty | setup slack >= 0 | placed, ideal clocks: lane +0.1 ps, crosstalk +16.5 ps, top +48.1 ps; routed: not run | 03 |
-| Hold at SS and FF, 10 ps uncertainty | slack >= 0 | not run (no clock tree yet) | |
-| `cfg_clk` 531.25 MHz, scan shift 100 MHz | both modes met | SDC of both modes read by the early check at every level; timed in `shift` only after routing: not run | CI |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | in the SDC, met | SDC accepted by the early check at every level; met at the top's placement | 03 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (`FIGURE symbols_per_pair_per_cycle`, workload run) | 04 |
-| DFE tap 1 in one cycle | one-cycle loop | `lane_dfe_loop`: decision, 16:1 select, wrap, slice; lane meets setup at placement | 03 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the synthesized netlists | 05 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +9.1 ps, top's own paths +62.3 ps (routed, sign-off); flat across all levels +9.8 ps | 06, 07 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +6.0 ps, top +15.6 ps; flat +13.8 ps | 06, 07 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.27 ns or more, hold as in `func` | 06, 07 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, counted from the mean clock arrival | met at every level; port skew 5.2 ps (lane), 5.6 ps (crosstalk), 24.8 ps (top) | 06, 07 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (`FIGURE symbols_per_pair_per_cycle`, workload run) | 04, 08 |
+| DFE tap 1 in one cycle | one-cycle loop | `lane_dfe_loop`: decision, 16:1 select, wrap, slice; lane meets setup | 06 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 05 |
 | Lane utilization | 54% (final revision) | base 50.1% at the floorplan, final about 53.9% | 03 |
 | Crosstalk utilization | 50% | 49.7% at the floorplan | 03 |
 | Channels between partitions | <= 12 um | 10.8 um | 03 |
-| Routing layers | partitions M1-M6, top M1-M7 | flow settings, held by `scripts/check_floorplan.py` | CI |
-| SLVT share | <= 35% of cells at every level | lane 16.7%, crosstalk 19.5%, top 8.4% | 03 |
-| Static IR drop | 2% per partition, 1% top | not run | |
-| Cells (estimate) | lane 19,400 base, crosstalk 20,000, top 9,000 | placed: lane 17,570 (20 FFE taps), crosstalk 43,264, top 3,824 | 01, 03 |
-| Coverage | 90% lines and branches | 100% lines, 96 to 99.3% branches | 04 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | 06, 07 |
+| SLVT share | <= 35% of cells at every level | lane 15.1%, crosstalk 22.7%, top 8.4% (placed) | 06, 03 |
+| Static IR drop | 2% in each partition, 1% at the top | lane 0.65%, crosstalk 0.14%, top within its 1% (ir passes) | 08 |
+| Cells (estimate) | lane 19,400 base, crosstalk 20,000, top 9,000 | lane 18,681, crosstalk 44,162 placed; top 6,667 of its own | 06, 07 |
+| Coverage | 90% of lines and branches | 100% of lines, 96 to 99.3% of branches | 04, 08 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, crosstalk PASS, top 28 passed and 1 failed (structure, since fixed) | 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26, crosstalk 26, top 29 of 30; control 19, 20, 17 of 20 | 04 |
-| Equivalence | placed netlist equal to the RTL | proved at every level | 03 |
-| Scan | full scan, 22 chains, one clock each | 22 chains shift through in simulation (lane 4 x 595, crosstalk 4 x 926, top 589 and 85) | 05 |
-| Reset | no control output unknown after reset | none at any level (four-state simulation of the netlists) | 05 |
-| DRC, LVS, antennas, power grid | clean | not run (no routed layout yet) | |
+| Equivalence | final netlist equal to the RTL | proved at every level at sign-off | 08 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | 05 |
+| Reset | no control output unknown after reset | none at any level | 05 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (DRC on the command's sample of windows) | 08 |
 
 ## Building and testing
 
@@ -64,8 +71,9 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design and bench checks at every level, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
+| `make ci` | the test command (about 17 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the layout picture |
+| `make signoff` | every level to GDS and hand-off views, the own checks, flat timing, and a whole sign-off run of each level, partitions first |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `eqcheck-`, `def-`) |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` from the reference model |

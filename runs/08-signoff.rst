@@ -66,8 +66,13 @@ configuration now lists them under ``[[allow]]`` with that reason, and a
 structure run passes with it. Every other check passed, ``levels`` included
 (both partitions' whole runs pass on the same GDS and RTL), and the die-area
 goal holds at every level. A second whole run of the top was started with the
-entry; its verdict is in the README if it finished before this record was
-committed.
+entry and then stopped unfinished: a make call meant to show the flat-timing
+check failing on a bad SDC folder changed the content stamps of every level,
+rebuilt all three layouts in the shared build folder under that run, and was
+itself cut off by a time-out. The layouts were rebuilt from the committed
+flow afterwards. So the top has no whole run with SIGNOFF PASS yet; its only
+failing item is fixed in the configuration, and a structure run confirms it.
+The flat-timing check has not been seen to fail on a bad input.
 
 Notes the runs print, and what they leave out:
 

@@ -24,8 +24,8 @@ run passed 28 checks, levels, DRC and LVS among them, and failed
 one: the structure check found the AXI byte address bits 1:0 unread, which
 the specification ignores. The configuration now lists them with that reason,
 and a structure run passes. A second whole run of the top, which alone can
-give SIGNOFF PASS, was running when this README was written (see run 08). The
-final revision with the echo canceller is not built.
+give SIGNOFF PASS, was stopped unfinished (run 08), so the top is not signed
+off yet. The final revision with the echo canceller is not built.
 
 RTL freeze: the RTL of commit 0bc8dbd is frozen. Every later change to `rtl/`
 names in its commit message the report, review or failing test that calls for

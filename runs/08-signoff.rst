@@ -72,7 +72,11 @@ rebuilt all three layouts in the shared build folder under that run, and was
 itself cut off by a time-out. The layouts were rebuilt from the committed
 flow afterwards. So the top has no whole run with SIGNOFF PASS yet; its only
 failing item is fixed in the configuration, and a structure run confirms it.
-The flat-timing check has not been seen to fail on a bad input.
+The flat-timing check was then run on its own on the rebuilt layouts, with
+the top's SDC in a scratch folder cut to 900 ps (``core_clk``) and 1,800 ps
+(``cfg_clk``): it printed ``FAIL flat timing: worst slack func slow max
+-31.4 ps`` and exited 1. With the committed SDC it passes (setup +9.8 ps, hold
++13.8 ps, as in run 07).
 
 Notes the runs print, and what they leave out:
 

@@ -78,6 +78,13 @@ the top's SDC in a scratch folder cut to 900 ps (``core_clk``) and 1,800 ps
 -31.4 ps`` and exited 1. With the committed SDC it passes (setup +9.8 ps, hold
 +13.8 ps, as in run 07).
 
+A third whole run of the top, on the rebuilt layouts with the structure entry
+(``-j 14``, 34 minutes), passed 28 checks, structure, DRC, LVS, mutants and the
+die-area goal among them, and failed one: ``levels``, because the rebuild gave
+the partitions new GDS files that no whole run of their own has judged yet.
+The next work is a whole run of the lane and of the crosstalk partition on
+the present GDS, then one of the top.
+
 Notes the runs print, and what they leave out:
 
 - The SRAM (``fakeregfile_32x46``) has timing views for the typical corner

@@ -8,7 +8,7 @@ chautauqua,excepted_endpoints,0
 chautauqua,exceptions,2
 chautauqua,hold_slack_ns,0.015584
 chautauqua,period_ns,0.941176
-chautauqua,power_mw,79.2274
+chautauqua,power_mw,1.81666
 chautauqua,setup_slack_ns,0.06225
 chautauqua,synth_cells,1743
 chautauqua,timed_endpoints,3640

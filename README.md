@@ -23,9 +23,11 @@ of the routed crosstalk partition give SIGNOFF PASS (run 08). The top's whole
 run passed 28 checks, levels, DRC and LVS among them, and failed
 one: the structure check found the AXI byte address bits 1:0 unread, which
 the specification ignores. The configuration now lists them with that reason,
-and a structure run passes. A second whole run of the top, which alone can
-give SIGNOFF PASS, was stopped unfinished (run 08), so the top is not signed
-off yet. The final revision with the echo canceller is not built.
+and a structure run passes. A third whole run of the top then passed every
+check but `levels`: an accidental rebuild had given the partitions new GDS
+files after their passing runs, so the partitions need their whole runs again
+before the top can pass (run 08). The top is not signed off yet. The final
+revision with the echo canceller is not built.
 
 RTL freeze: the RTL of commit 0bc8dbd is frozen. Every later change to `rtl/`
 names in its commit message the report, review or failing test that calls for
@@ -54,7 +56,7 @@ picture above is `make picture`'s drawing of run 03's placed top.
 | Static IR drop | 2% in each partition, 1% at the top | lane 0.65%, crosstalk 0.14%, top within its 1% (ir passes) | 08 |
 | Cells (estimate) | lane 19,400 base, crosstalk 20,000, top 9,000 | lane 18,681, crosstalk 44,162 placed; top 6,667 of its own | 06, 07 |
 | Coverage | 90% of lines and branches | 100% of lines, 96 to 99.3% of branches | 04, 08 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, crosstalk PASS, top 28 passed and 1 failed (structure, since fixed) | 08 |
+| Sign-off | SIGNOFF PASS at every level | lane PASS, crosstalk PASS; top 28 passed and 1 failed (`levels`, after a rebuild of the partitions' GDS) | 08 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 26, crosstalk 26, top 29 of 30; control 19, 20, 17 of 20 | 04 |
 | Equivalence | final netlist equal to the RTL | proved at every level at sign-off | 08 |
 | Scan | 22 chains, one clock each | every chain shifts through in simulation | 05 |

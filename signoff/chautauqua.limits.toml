@@ -84,3 +84,13 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_symbols_per_pair_per_cycle"   # FIGURE symbols_per_pair_per_cycle, sustained workload
 min = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze: the L's bounding box, 334.80 x 160.92 um, with the
+# north-east quarter (167.40 x 80.46 um) left to the upstream transmitter.
+# The final revision keeps it.
+
+[[goal]]
+figure = "die_area_um2"
+min = 53875.9
+max = 53876.1

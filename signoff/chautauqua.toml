@@ -48,14 +48,6 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 [power]
 workload = "test=workload"
 
-# OUTLINE
-# Fixed at RTL freeze and kept by the final revision: the bounding box of the
-# L, 334.80 x 160.92 um.
-
-[[goal]]
-figure = "die_area_um2"
-min = 53875.9
-max = 53876.1
 
 # STRUCTURE
 

@@ -22,3 +22,11 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.028]
+
+# OUTLINE
+# Fixed at RTL freeze: 151.20 x 72.36 um, at 50% utilization.
+
+[[goal]]
+figure = "die_area_um2"
+min = 10940.8
+max = 10940.9

@@ -62,11 +62,3 @@ workload = "test=workload"
 what = "unread_input"
 names = ["reg_write_data"]
 reason = "no crosstalk register is wider than 20 bits, so write data bits 31:20 are unread"
-
-# OUTLINE
-# Fixed at RTL freeze.
-
-[[goal]]
-figure = "die_area_um2"
-min = 10940.8
-max = 10940.9

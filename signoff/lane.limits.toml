@@ -24,3 +24,12 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.028]
+
+# OUTLINE
+# Fixed at RTL freeze: 72.36 x 72.36 um, the final lane at 54% utilization.
+# The final revision keeps it.
+
+[[goal]]
+figure = "die_area_um2"
+min = 5235.9
+max = 5236.0

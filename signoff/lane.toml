@@ -94,11 +94,3 @@ needs = ["build/lane/placed.def"]
 what = "unread_input"
 names = ["upstream_symbol", "reg_write_data"]
 reason = "the upstream symbols are read only by the final revision's echo canceller, and no lane register uses write data bits 31:24"
-
-# OUTLINE
-# Fixed at RTL freeze and kept by the final revision.
-
-[[goal]]
-figure = "die_area_um2"
-min = 5235.9
-max = 5236.0

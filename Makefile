@@ -60,17 +60,17 @@ $(BUILD)/$1/check.done: $(BUILD)/$1/place.done flow/check_place.tcl
 	$$(call check_placed,$1)
 	touch $$@
 
-$(BUILD)/$1/eqcheck.done: $(BUILD)/$1/place.done flow/write_netlist.tcl
+$(BUILD)/$1/equivalence.done: $(BUILD)/$1/place.done flow/write_netlist.tcl
 	$$(call equivalence,$1)
 	touch $$@
 
-.PHONY: synth-$1 floorplan-$1 place-$1 def-$1 check-$1 eqcheck-$1
+.PHONY: synth-$1 floorplan-$1 place-$1 def-$1 check-$1 equivalence-$1
 synth-$1: $(BUILD)/$1/synth.v
 floorplan-$1: $(BUILD)/$1/floorplan.done
 place-$1: $(BUILD)/$1/place.done
 def-$1: $(BUILD)/$1/placed.def
 check-$1: $(BUILD)/$1/check.done
-eqcheck-$1: $(BUILD)/$1/eqcheck.done
+equivalence-$1: $(BUILD)/$1/equivalence.done
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
@@ -161,7 +161,7 @@ $(BUILD)/$(TOP)/$(TOP).png: $(BUILD)/$(TOP)/placed.def flow/picture.tcl
 ci: ci-layout
 ci-layout:
 	$(MAKE) -j2 THREADS=4 check-lane place-crosstalk
-	$(MAKE) -j2 THREADS=4 eqcheck-lane place-$(TOP)
+	$(MAKE) -j2 THREADS=4 equivalence-lane place-$(TOP)
 	$(MAKE) $(addprefix check-,$(filter-out lane,$(LEVELS))) $(addprefix def-,$(LEVELS))
 
 clean:

@@ -8,4 +8,4 @@ foreach library [[ord::get_db] getLibs] {
     }
   }
 }
-write_verilog -remove_cells $physical eqcheck/placed_full.v
+write_verilog -remove_cells $physical equivalence/placed_full.v

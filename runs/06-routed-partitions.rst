@@ -51,9 +51,9 @@ path is a port, a buffer and a long wire, while the input's minimum delay
 counts from the mean clock arrival and the capture register is 13 ps later in
 the tree. Hold repair at global route stopped at +2.1 ps and detailed routing
 took another 6 to 7 ps. A hold buffer at each port register (tried, X2) left
-one path at -1.9 ps. The fix is laypnr's repair on extracted wires after
-detailed routing, as a scripted stage on the routed database
-(``tools/routed_repair.tcl``): 25 hold buffers, hold -4.7 to +5.5 ps, setup
+one path at -1.9 ps. The fix is the router's own repair on extracted wires
+after detailed routing, as a scripted stage on the routed database (the
+routed repair stage, ``tools/routed_repair.tcl``): 25 hold buffers, hold -4.7 to +5.5 ps, setup
 12.9 to 10.7 ps, no violation after its reroute (X3).
 
 Results

@@ -76,7 +76,7 @@ to a cache folder.
 | `make ci` | the test command (about 17 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the layout picture |
 | `make signoff` | every level to GDS and hand-off views, the own checks, flat timing, and a whole sign-off run of each level, partitions first |
-| `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `eqcheck-`, `def-`) |
+| `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`) |
 | `make checks` | the project's own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound |
 | `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` from the reference model |
 

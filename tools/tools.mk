@@ -76,14 +76,14 @@ endef
 # inputs in its own folder, so it runs in the real folder with inputs below.
 EQUIVALENCE_LIBS = $(CELL_LIBS) $(SRAM_LIBS) $($1_EQUIVALENCE_LIBS)
 define equivalence
-	rm -rf $(BUILD)/$1/eqcheck && mkdir -p $(BUILD)/$1/eqcheck/in
+	rm -rf $(BUILD)/$1/equivalence && mkdir -p $(BUILD)/$1/equivalence/in
 	$(SYNTHESIS_EXE) ref --top $1 $(addprefix --lib ,$(EQUIVALENCE_LIBS)) \
 	  $(addprefix --blackbox ,$($1_BLACKBOXES)) --remove-port scan_out \
-	  --findings $(BUILD)/$1/eqcheck/in/findings.txt -o $(BUILD)/$1/eqcheck/in/ref.v \
-	  $($1_SOURCES) > $(BUILD)/$1/eqcheck/ref.log 2>&1 || { tail $(BUILD)/$1/eqcheck/ref.log; exit 1; }
-	$(call layout_script,$1,flow/write_netlist.tcl,eqcheck/netlist.log)
-	python3 tools/remove_ports.py $(BUILD)/$1/eqcheck/placed_full.v $(BUILD)/$1/eqcheck/in/placed.v scan_out
-	cp -r $(BUILD)/$1/synth/stages $(BUILD)/$1/eqcheck/in/stages
+	  --findings $(BUILD)/$1/equivalence/in/findings.txt -o $(BUILD)/$1/equivalence/in/ref.v \
+	  $($1_SOURCES) > $(BUILD)/$1/equivalence/ref.log 2>&1 || { tail $(BUILD)/$1/equivalence/ref.log; exit 1; }
+	$(call layout_script,$1,flow/write_netlist.tcl,equivalence/netlist.log)
+	python3 tools/remove_ports.py $(BUILD)/$1/equivalence/placed_full.v $(BUILD)/$1/equivalence/in/placed.v scan_out
+	cp -r $(BUILD)/$1/synth/stages $(BUILD)/$1/equivalence/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/ref.v.boxes']"; \
@@ -99,8 +99,8 @@ define equivalence
 	  echo "hints: ['in/stages']"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 1800"; \
-	  echo "report_json: 'report.json'"; } > $(BUILD)/$1/eqcheck/job.yaml
-	cd $(realpath $(BUILD))/$1/eqcheck && $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.log 2>&1; \
+	  echo "report_json: 'report.json'"; } > $(BUILD)/$1/equivalence/job.yaml
+	cd $(realpath $(BUILD))/$1/equivalence && $(EQUIVALENCE_EXE) --config job.yaml > eqcheck.log 2>&1; \
 	  status=$$?; tail -3 eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "FAIL equivalence of $1 (exit $$status)"; exit 1; fi
 endef

@@ -328,7 +328,7 @@ def self_check():
     expect("quantize 7", quantize_error(7), (1, 2))
     expect("quantize -32", quantize_error(-32), (-1, 5))
 
-    # issue case 1: b1 = 0.1, the previous symbol arrived as +17 lu
+    # review case S1: b1 = 0.1, the previous symbol arrived as +17 lu
     b1 = round(0.1 * 512)
     previous_base = 17 * 32
     previous = slice_input(previous_base)

@@ -107,12 +107,14 @@ endef
 comma := ,
 
 # PICTURE
-# laypnr draws no pictures, so OpenROAD itself reads the placed DEF.
+# laypnr draws no pictures, so OpenROAD itself reads the DEF.
+# $(call picture,DEF,LEFS,PNG,MICRONS PER PIXEL,INSTANCES TO OUTLINE)
 define picture
-	cd $(BUILD)/$(TOP) && env QT_QPA_PLATFORM=offscreen \
-	  PICTURE_LEFS="$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(abspath $(BUILD)/$(part)/abstract/$(part).lef))" \
-	  PICTURE_DEF=placed.def PICTURE_FILE=$(TOP).png \
-	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/picture.tcl > picture.log 2>&1 || { tail -20 picture.log; exit 1; }
+	@mkdir -p $(BUILD)/pictures
+	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(abspath $2)" PICTURE_DEF=$(abspath $1) \
+	  PICTURE_FILE=$(abspath $3) PICTURE_RESOLUTION=$4 PICTURE_OUTLINE="$5" \
+	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/picture.tcl > $(BUILD)/pictures/$(notdir $3).log 2>&1 \
+	  || { tail -20 $(BUILD)/pictures/$(notdir $3).log; exit 1; }
 endef
 
 # The top balances its taps against the partitions' own trees itself, so

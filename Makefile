@@ -151,7 +151,22 @@ defs: place
 picture: $(BUILD)/$(TOP)/$(TOP).png
 
 $(BUILD)/$(TOP)/$(TOP).png: $(BUILD)/$(TOP)/placed.def flow/picture.tcl
-	$(call picture)
+	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/abstract/$(part).lef),$@,0.4)
+
+# PICTURES OF THE ROUTED LEVELS
+# Committed with the README and the run records; `make pictures` writes them
+# again from the routed DEFs.
+.PHONY: pictures
+pictures: doc/$(TOP).png runs/lane.png runs/crosstalk.png
+
+doc/$(TOP).png: $(BUILD)/$(TOP)/final.def $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef) flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef),$@,0.45)
+
+runs/lane.png: $(BUILD)/lane/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,u_deskew.u_ram.u_macro)
+
+runs/crosstalk.png: $(BUILD)/crosstalk/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.3)
 
 # CI
 # The lane through placement, its check and its equivalence, and a placed DEF

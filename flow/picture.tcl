@@ -18,4 +18,11 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.4 $::env(PICTURE_FILE)
+
+# Fill and tap cells are left out, and the named instances are outlined.
+# Fences are drawn as shaded regions.
+gui::set_display_controls "Instances/Physical/*" visible false
+foreach name [split [string trim [expr { [info exists ::env(PICTURE_OUTLINE)] ? $::env(PICTURE_OUTLINE) : "" }]]] {
+  select -type Inst -name $name -highlight 0
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_FILE)

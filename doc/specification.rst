@@ -817,6 +817,157 @@ slot; AXI4-Lite (106 pins) on the north edge over the east part of ``u_lane1``
 and the strip (x from 122 to 166 um); scan on the south edge, west
 part.
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The tables count each level's synthesized netlist by unit (``make
+cell-breakdown``, on the RTL of the closing run). Area is the cells' LEF
+area at synthesis, before scan, the clock tree and repair, which add 7 to 12%
+to a partition's cells and about 10% to its area (run 06). Every flop maps to a flop with only an inverted output,
+so an inverter that restores the true output is counted with the unit that
+reads it.
+
+.. list-table:: Lane, 16,741 cells and 2,489 um2 with the SRAM
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share
+   * - FFE, 20 taps (window, Booth products, carry-save tree, LMS)
+     - 10,975
+     - 1,413
+     - 1,586
+     - 63.7%
+   * - DFE taps 2 to 4, candidates, LMS of four taps, ``y`` delay
+     - 2,430
+     - 367
+     - 334
+     - 13.4%
+   * - DFE tap-1 loop (``u_dfe.u_loop``)
+     - 1,446
+     - 164
+     - 201
+     - 8.1%
+   * - Deskew FIFO: SRAM, packing and prefetch
+     - 510
+     - 154
+     - 180
+     - 7.2%
+   * - Registers and their clock gates
+     - 577
+     - 130
+     - 91
+     - 3.7%
+   * - Error monitor
+     - 389
+     - 76
+     - 53
+     - 2.1%
+   * - Port registers and reset tree
+     - 414
+     - 77
+     - 43
+     - 1.7%
+
+The FFE costs about 550 cells a tap, of which its share of the carry-save
+tree is the largest part.
+
+.. list-table:: Crosstalk partition, 41,076 cells and 5,201 um2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share
+   * - 12 filters: window selects, Booth products and sums (``u_filter``)
+     - 22,920
+     - 1,236
+     - 2,744
+     - 52.8%
+   * - 48 tap accumulators and LMS updates (``u_tap``)
+     - 14,136
+     - 960
+     - 1,819
+     - 35.0%
+   * - 4 aggressor delay lines
+     - 1,440
+     - 1,328
+     - 397
+     - 7.6%
+   * - Registers, window offsets and clock gates
+     - 648
+     - 103
+     - 106
+     - 2.0%
+   * - Inverters after the delay-line flops, ports and reset
+     - 1,611
+     - 2
+     - 76
+     - 1.5%
+   * - 4 victim sums and correction registers
+     - 321
+     - 76
+     - 58
+     - 1.1%
+
+Each of the 48 taps costs about 770 cells: 478 for its share of the window
+select, the Booth products and the filter's sum, and 295 for its 20-bit
+accumulator and saturating update. The plan's 20,000 cells had allowed about
+400 a tap. The count follows the function (12 filters of 4 taps with
+programmable windows), so the partition was sized from the measured area
+instead.
+
+.. list-table:: Top's own logic, 1,743 cells and 293 um2
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share
+   * - Register-bus master (``u_master``)
+     - 390
+     - 251
+     - 85
+     - 28.9%
+   * - Alignment search (``u_search``)
+     - 395
+     - 118
+     - 58
+     - 19.9%
+   * - 4 deskew streams (``g_stream``)
+     - 249
+     - 112
+     - 48
+     - 16.5%
+   * - AXI4-Lite slave and bridge (``u_axi``)
+     - 182
+     - 83
+     - 34
+     - 11.6%
+   * - Core registers (``u_registers``)
+     - 188
+     - 64
+     - 32
+     - 11.1%
+   * - Framer (``u_framer``)
+     - 145
+     - 42
+     - 23
+     - 7.8%
+   * - Reset pipelines and output inverters
+     - 194
+     - 4
+     - 13
+     - 4.2%
+
+The top's own logic came out at a fifth of the plan's 9,000 cells. Its
+placed count (about 6,700) is mostly repeaters and hold buffers on the long
+wires between the partitions.
+
 The crosstalk partition was to be laid out as a victim-by-aggressor array.
 Fencing its aggressor columns raised the estimated wire length by half and
 the worst congestion from 0.91 to 3.39 of capacity, so its cells are placed

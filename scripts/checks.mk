@@ -35,3 +35,14 @@ check-four-state-%: $(BUILD)/%/synth.v FORCE
 check-adaptation: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
 	python3 scripts/adaptation_bound.py --lane $(BUILD)/lane/synth.v \
 	  --crosstalk $(BUILD)/crosstalk/synth.v --top $(BUILD)/$(TOP)/synth.v --lef $(LAYOUT_LEFS)
+
+# CELLS BY UNIT
+# The synthesized cells and area of every level's units, for the
+# specification's area derivation
+BREAKDOWN_LEFS = $(filter-out %tech_1x_201209.lef,$(LAYOUT_LEFS))
+.PHONY: cell-breakdown
+cell-breakdown: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	@mkdir -p $(BUILD)/area
+	python3 scripts/cell_breakdown.py $(BUILD)/lane/synth.v --lef $(BREAKDOWN_LEFS) --depth 2 > $(BUILD)/area/lane.rst
+	python3 scripts/cell_breakdown.py $(BUILD)/crosstalk/synth.v --lef $(BREAKDOWN_LEFS) --depth 6 > $(BUILD)/area/crosstalk.rst
+	python3 scripts/cell_breakdown.py $(BUILD)/$(TOP)/synth.v --lef $(BREAKDOWN_LEFS) --skip $(PARTITIONS) > $(BUILD)/area/$(TOP).rst

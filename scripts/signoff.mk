@@ -8,7 +8,9 @@ signoff: checks flat-timing views-top $(addprefix views-,$(PARTITIONS))
 	$(MAKE) signoff-crosstalk
 	$(MAKE) signoff-$(TOP)
 
+# SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 $(addprefix signoff-,$(LEVELS)): signoff-%: $(BUILD)/%/final.def $(BUILD)/%/final.gds $(BUILD)/%/synth.v
-	signoff run signoff/$*.toml
+	signoff run signoff/$*.toml $(SIGNOFF_FLAGS)
 
 signoff-$(TOP): $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef)

@@ -5,7 +5,12 @@ CELL_MODELS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 SRAM_MODEL  = tb/fakeregfile_32x46.v
 
 .PHONY: checks check-adaptation
-checks: $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation
+checks: $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation \
+  $(addprefix check-floorplan-,$(LEVELS))
+
+# FLOORPLAN AND SCAN TARGETS OF THE PLACED LEVELS
+check-floorplan-%: $(BUILD)/%/placed.def FORCE
+	python3 scripts/check_floorplan.py $* $<
 
 # SCAN SHIFT ON THE PLACED NETLIST
 # The top shifts through models of its partitions that take each chain's

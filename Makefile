@@ -136,6 +136,13 @@ views-$1: $(BUILD)/$1/views/$1.lef
 endef
 $(foreach part,$(PARTITIONS),$(eval $(call route_rules,$(part))))
 
+# DFE LOOP TIMING OF THE ROUTED LANE
+$(BUILD)/lane/loop_timing.txt: $(BUILD)/lane/final.def flow/loop_timing.tcl
+	$(call layout_script,lane,flow/loop_timing.tcl,loop_timing.log)
+
+.PHONY: loop-timing
+loop-timing: $(BUILD)/lane/loop_timing.txt
+
 # WHOLE FLOW
 synth: $(addprefix synth-,$(LEVELS))
 floorplan: $(addprefix floorplan-,$(LEVELS))

@@ -187,7 +187,11 @@ one symbol, so a gap on one pair does not shift it against the others.
 
 ``upstream{p}_symbol`` carries a 4-level symbol ``u`` of value ``2u - 3``. It
 reaches lane ``p`` in both revisions, and only the final revision's echo
-canceller uses it.
+canceller uses it. In the final revision every symbol presented while
+``upstream_mode`` is high must be one that the transmitter sends, and the
+echo at the slicer must stay below about 0.8 lu rms unless the host loads
+starting echo taps. The symbols around each change of ``upstream_mode`` are
+erased (see the specification, Final revision).
 
 Decoder stream
 --------------
@@ -476,7 +480,7 @@ to 20. Unlisted offsets read zero and ignore writes.
      - 15:12
      - ``echo_step``
      - RW
-     - 8
+     - 8 (base), 2 (final)
    * - 0x004
      - ``FFE_ENABLE``
      - N-1:0
@@ -574,6 +578,9 @@ to 20. Unlisted offsets read zero and ignore writes.
      - accumulator
      - RW (final), RO zero (base)
      - 0
+
+Every tap accumulator of this window is written from ``s_axi_wdata[19:0]``
+and read back sign-extended to 32 bits, as in the crosstalk window.
 
 Crosstalk window
 ~~~~~~~~~~~~~~~~

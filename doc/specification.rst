@@ -193,7 +193,9 @@ it, and forms the slicer sum::
     s[k] = wrap12( y[k] + xc[k] + ec[k] )
 
 ``ec[k]`` is the echo estimate of the final revision and is zero in the base
-revision. The window valid flag of the symbol is ``wv[k] = fv[k] AND cv[k]``.
+revision. The window valid flag of the symbol is ``wv[k] = fv[k] AND cv[k]``
+in the base revision, and ``fv[k] AND cv[k] AND ev[k]`` in the final revision
+(see Final revision).
 
 Residual DFE and modulo slicer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +295,9 @@ an exponent: with ``m = |e[k]|`` in units of 1/32 lu, the zero flag is set when
     DFE taps:                              acc += delta if e > 0,  acc -= delta if e < 0
 
 and the result saturates to the 20-bit range. Nothing changes when the zero
-flag is set. The regressors are ``x[2k+1-n]`` for FFE tap ``n``, ``D[k-i]``
-for DFE tap ``i``, the aggressor sample for a crosstalk tap, and the upstream
-symbol value for an echo tap.
+flag is set. The regressors of the update from the error of symbol ``k`` are
+``x[2k+1-n]`` for FFE tap ``n``, ``D[k-i]`` for DFE tap ``i``, the aggressor
+sample for a crosstalk tap, and ``2u[k-t] - 3`` for echo tap ``t``.
 
 The LMS pipelines are fixed, so the model can follow them. The coefficient
 that is applied to symbol ``k`` holds exactly the updates from the errors of
@@ -411,7 +413,7 @@ lane's window). Unlisted addresses read zero and ignore writes.
    * - 0x00
      - ``CONTROL``
      - [0] ``adapt_enable``, [7:4] ``ffe_step``, [11:8] ``dfe_step``, [15:12] ``echo_step``
-     - 0x0000_8880
+     - 0x0000_8880 (base), 0x0000_2880 (final)
    * - 0x01
      - ``FFE_ENABLE``
      - [N-1:0] per-tap adaptation enable
@@ -458,11 +460,12 @@ lane's window). Unlisted addresses read zero and ignore writes.
      - 0
    * - 0x38 + i - 1
      - ``DFE_TAP[i]``
-     - [19:0] accumulator of DFE tap i (1 to 4)
+     - [19:0] accumulator of DFE tap i (1 to 4), sign-extended on read
      - 0
    * - 0x40 + t
      - ``ECHO_TAP[t]``
-     - [19:0] (final revision; zero in the base revision)
+     - [19:0] accumulator of echo tap t, sign-extended on read (final
+       revision; zero in the base revision)
      - 0
 
 A write of a value above 32 to ``ERASE_THRESHOLD`` is stored modulo 64, and
@@ -732,8 +735,8 @@ Clock gating, scan and wrappers
 
 - Clock gates sit behind the wrapper ``clock_gate`` (an ICG cell with its test
   enable on ``scan_en``). They gate the LMS accumulators of each tap group on
-  its update or host-write enable, the echo canceller's taps when it is
-  disabled, the FIFO packing register, and the register targets of the
+  its update or host-write enable (for the echo taps, an update from a
+  symbol with the estimate active, or a host write), the FIFO packing register, and the register targets of the
   register bus.
 - The SRAM sits behind the wrapper ``deskew_ram``.
 - Full scan with mux-D scan flops: four chains in each partition and two in
@@ -749,19 +752,67 @@ Final revision: echo canceller
 ------------------------------
 
 The final revision adds a 24-tap echo canceller to each lane for the chip's
-own upstream channel. Its input is the 4-level upstream symbol
-``u[k] = upstream_symbol`` registered with word ``k``, with value ``2u - 3``
-(-3, -1, +1, +3). Its estimate is::
+own upstream channel. The lane registers ``upstream_symbol`` and
+``upstream_mode`` with ADC word ``k`` (edge 0), giving the symbol ``u[k]``
+(value ``2u[k] - 3``, one of -3, -1, +1, +3) and its mode tag ``m[k]``. The
+taps ``h[0..23]`` are 20-bit accumulators whose coefficients are bits 19:8.
 
-    ec[k] = wrap12( floor( sum_{t=0}^{23} h[t] * (2u[k-t] - 3) / 8 ) )
+Estimate and validity
+~~~~~~~~~~~~~~~~~~~~~
 
-The symbol delay line always runs, and only the taps are gated. While
-``upstream_mode`` is low the estimate is zero. After ``upstream_mode`` rises,
-the estimate joins the sum only from the first symbol whose 24-symbol window
-holds only symbols taken at or after the rise. The echo taps adapt only while
-the estimate is active. In the final revision ``upstream_mode``
-no longer holds adaptation. The echo taps adapt with Δ = 7 and step
-``CONTROL.echo_step``.
+The state of symbol ``k`` follows from the tags of its 24-symbol window
+``m[k-23..k]``:
+
+- all tags 1: the estimate is active, and
+  ``ec[k] = wrap12( floor( sum_{t=0}^{23} h[t] * (2u[k-t] - 3) / 8 ) )``;
+- all tags 0: ``ec[k] = 0``;
+- mixed tags: ``ec[k] = 0`` and the window is invalid, so ``wv[k]`` is low.
+
+``wv[k] = fv[k] AND cv[k] AND ev[k]``, with ``ev[k]`` low only for a mixed
+window, so ``dv`` erases the symbols around every change of
+``upstream_mode`` and the four after them, and no LMS update uses them. After
+a rise registered with word ``r``, symbols ``r`` to ``r+22`` are erased and
+``r+23`` is the first with the estimate active. After a fall registered with
+word ``f``, symbols ``f`` to ``f+22`` are erased. A toggle restarts the count,
+so no symbol taken while the mode was low ever reaches an active estimate,
+and no estimate survives a fall. The tag line resets to zero. The symbol line
+is not reset and always runs, and only the taps are gated.
+
+The symbol line holds 47 entries of ``u``. The estimate reads ``u[k-t]`` and
+the coefficients in the cycle that ends at edge 18 (line positions 17 to 40),
+and ``ec[k]`` joins ``y[k]`` and ``xc[k]`` in the slicer sum at edge 19, two
+edges ahead of the tap-1 candidates and outside the one-cycle loop. The update
+from the error of symbol ``k`` is written at edge 24 with the regressors
+``2u[k-t] - 3`` (line positions 23 to 46), which gives Δ = 7.
+
+Adaptation
+~~~~~~~~~~
+
+The echo taps use the power-of-two rule with step ``CONTROL.echo_step`` and
+take the update of symbol ``k`` only when its estimate was active, ``dv[k]`` is
+high, the lane is not held and the tap's bit in ``ECHO_ENABLE`` is set. In the
+final revision ``upstream_mode`` no longer holds the lane's or the crosstalk
+partition's adaptation.
+
+``echo_step`` resets to 2. With a regressor of at most 3 and ``p`` at most 5,
+``r * 2^p`` is at most 96, so at steps of 7 and up every positive regressor
+gives no update and every negative one gives -1 whatever the error. Any offset
+of the error then biases all taps together. Steps 0 to 3 are useful: at step 2
+a 0.5 lu rms echo falls below 0.05 lu in about 6,000 symbols and leaves about
+0.025 lu.
+
+The taps learn from the sliced error, which wraps at 1 lu. From zero taps
+they acquire an echo of up to about 0.8 lu rms at the slicer. A larger echo
+needs starting taps written by the host, since ``ECHO_TAP`` is writable at any
+time.
+
+Host access
+~~~~~~~~~~~
+
+A host write to an echo tap takes effect whatever the mode, because the taps'
+clock gate opens on an update or a host write. The taps, ``ECHO_ENABLE`` and
+``echo_step`` take their reset values on a core reset, and the top's
+``upstream_mode`` clears, so the estimate is zero after every core reset.
 
 Floorplan
 ---------
@@ -805,7 +856,11 @@ sized from the measured areas:
      - 167.40 x 80.46
 
 Every channel between partitions is 10.8 um, under the specification's 12 um.
-The base lane starts at 50% and the final lane at about 54%. Lanes 0 and 1
+The base lane starts at 50%. The final lane was to start at about 54%, from
+the requirements' estimate of 8% more logic. The review of the final revision
+(E1 in doc/design_review.rst) counts the specified canceller at 500 to 880 um2
+of cells against the 189 um2 that the 8% allows, so the final lane starts
+higher in the same outline. Lanes 0 and 1
 stand in N orientation and lanes 2 and 3 in FS, so every lane's crosstalk face
 meets the row channel. The crosstalk partition's ports face each lane.
 

@@ -205,5 +205,113 @@ and crosstalk latencies and the decision-valid gating held up.
        part of ``u_lane1`` and the strip.
      - ``scripts/check_floorplan.py`` (pin sides), run 03
 
+Final revision: echo canceller
+------------------------------
+
+The echo canceller changes the lane's architecture, so its specification got
+the same review before any of its RTL was written, from the requirements and
+the specification's final-revision text alone. The reviewer worked the sum
+into the slicer input beside the tap-1 loop, ``upstream_mode`` rising and
+falling in mid-traffic, each reset alone with the canceller active, the step
+size against the tap width (in a bit-level run of the echo path), the lane's
+area in the fixed outline and the lane's port budgets against the frozen top.
+It found E1 to E9. Where the estimate joins the sum (two edges ahead of the
+tap-1 candidates), Δ = 7, the 12-bit wrap of the estimate, both resets, the
+register addresses, the ports and ``crosstalk_freeze`` held up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Counted from its parts, the canceller needs 630 to 880 um2 of cells
+       (about 4,200), against the 189 um2 that the requirements' 8% allows.
+       Its 634 flops alone take 185 um2, so the final lane cannot start at
+       54% in the fixed outline.
+     - serious
+     - The RTL takes the leanest structure the arithmetic allows: two signed
+       digits per product (no 3h adder), only the 15 bits of the reduction
+       that the estimate keeps, and one shared generator of the four LMS
+       deltas. The outline is fixed, so the final lane's starting utilization
+       is measured and, where it misses 54%, stands in the pending list with
+       this cause.
+     - final lane run (utilization, placed cells)
+   * - E2
+     - At the reset step of 8, ``r * 2^p`` is at most 96, so every positive
+       regressor gives no update and every negative one gives -1. The error's
+       offset from the specified roundings then biases all taps by -4.9 LSB,
+       and after 2 million symbols only about 10 dB of a 0.5 lu rms echo is
+       cancelled.
+     - serious
+     - ``echo_step`` resets to 2 in the final revision (``CONTROL`` reset
+       0x0000_2880), where the same echo falls below 0.05 lu in about 6,000
+       symbols. Steps 0 to 3 are given as the useful range.
+     - ``echo_on``, the model's self-check
+   * - E3
+     - From zero taps, the sliced error cannot acquire an echo above about
+       0.9 lu rms at the slicer. At 1.0 lu rms and above the taps settle at
+       a false equilibrium.
+     - serious
+     - The specification and the integration notes state the limit (0.8 lu
+       rms from zero taps) and that a larger echo needs starting taps written
+       by the host, which ``ECHO_TAP`` allows at any time. No training mode was
+       added.
+     - ``echo_host`` (host-written taps), ``echo_on`` (0.5 lu rms from zero)
+   * - E4
+     - After a rise of ``upstream_mode``, symbols r to r+22 carry the full
+       echo unerased, and after a fall f to f+22 lose its cancellation. They
+       reach the decoder and feed every LMS.
+     - minor
+     - A window whose mode tags are mixed is invalid (``ev[k]`` low), so
+       ``dv`` erases those symbols and the four after them, and no LMS uses
+       them.
+     - ``echo_toggle``
+   * - E5
+     - The symbol at which the estimate stops after a fall was not defined
+       (two readings differ on 18 symbols), nor which rise counts after a
+       toggle.
+     - minor
+     - The state of every symbol follows from the mode tags of its own
+       window, so a toggle restarts the count and the first active symbol
+       after a rise at r is r+23.
+     - ``echo_toggle``
+   * - E6
+     - The echo regressor index, the depth of the symbol line (47) and the
+       echo rows of the pipeline were missing. An update with the newest line
+       entries correlates each error with later symbols, and the taps drift.
+     - minor
+     - The specification gives the regressor ``2u[k-t] - 3``, the 47-entry
+       line and the edges of the estimate and the update.
+     - ``echo_on`` (taps compared bit for bit)
+   * - E7
+     - Gating the echo taps while the canceller is disabled drops a host
+       write to ``ECHO_TAP`` while ``upstream_mode`` is low.
+     - minor
+     - The taps' clock gate opens on an update of an active symbol or a host
+       write.
+     - ``echo_host``
+   * - E8
+     - ``ECHO_TAP`` and ``DFE_TAP`` read back sign-extended by the interface
+       notes, but not by the specification.
+     - minor
+     - Both documents now say sign-extended, as the RTL of the base revision
+       already reads ``DFE_TAP``.
+     - ``echo_host``, ``tap_enable``
+   * - E9
+     - The 150 ps of top wiring in the lane's upstream budget was never
+       measured, because the base lane leaves ``upstream_symbol`` unread. The
+       routes to lanes 0 and 2 are as long as the ADC route to lane 1 (177
+       ps).
+     - minor
+     - The wire is measured in the routed top, and flat timing of the final
+       revision judges the real path. The lane's budgets are the frozen
+       contract and stay.
+     - flat timing of the final revision
+
 Later work that changes the architecture gets the same review before its
 design work starts.

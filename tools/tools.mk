@@ -51,9 +51,10 @@ define layout_late
 	  POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(ROUTED_REPAIR) TIMING_SDC=$(abspath $($1_SDC)))
 endef
 
-# $(call layout_script,LEVEL,SCRIPT,LOG,SETTINGS) runs one of the flow's own scripts
+# $(call layout_script,LEVEL,SCRIPT,LOG,SETTINGS[,FOLDER]) runs one of the flow's own
+# scripts in the level's build folder, or in FOLDER
 define layout_script
-	@cd $(BUILD)/$1 && env FLOW_DIR=$(CURDIR)/flow LEVEL=$1 RESULTS=$(abspath $(BUILD)/$1/orfs/results/asap7/$1/base) \
+	@cd $(or $5,$(BUILD)/$1) && env FLOW_DIR=$(CURDIR)/flow LEVEL=$1 RESULTS=$(abspath $(BUILD)/$1/orfs/results/asap7/$1/base) \
 	  SDC_FILE=$(abspath $($1_SDC)) CELL_LIBS="$(CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" TYPICAL_CELL_LIBS="$(TYPICAL_CELL_LIBS)" \
 	  EXTRA_LIBS="$($1_EXTRA_LIBS)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $4 \
 	  $(LAYOUT_EXE) -threads $(THREADS) -exit $(CURDIR)/$2 > $3 2>&1 \

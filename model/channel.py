@@ -22,6 +22,9 @@ class ChannelSettings:
     fext_lump: float = 0.85
     fext_position: tuple = field(default_factory=lambda: (0.5,) * 12)
     echo: float = 0.0
+    echo_delay: float = 1.3
+    echo_decay: float = 5.0
+    echo_period: float = 9.0
     noise: float = 0.02
 
 
@@ -71,6 +74,17 @@ class Channel:
     def pair_delay(self, pair):
         return self.settings.delay + self.settings.skew[pair] + self.settings.fraction[pair]
 
+    def echo_kernel(self, span=64):
+        """Echo of one upstream symbol at the ADC, a decaying ring of raised-cosine pulses."""
+        settings = self.settings
+        time = np.arange(span) / 2.0 - settings.echo_delay
+        kernel = np.zeros(span)
+        for lag in range(24):
+            weight = np.exp(-lag / settings.echo_decay) * np.cos(2.0 * np.pi * lag
+                                                                 / settings.echo_period)
+            kernel += weight * raised_cosine(time - lag, settings.rolloff)
+        return settings.echo * kernel
+
     # TRANSMITTER
     def precode(self, codes):
         levels = 2.0 * np.asarray(codes, dtype=float) - 15.0
@@ -86,8 +100,12 @@ class Channel:
         return sent, np.rint(unwrapped).astype(int)
 
     # RECEIVER FRONT END
-    def receive(self, sent, first_index, words, upstream, noise, rng):
-        """sent[p][i] is transmit symbol first_index + i, noise[p][k] the rms noise of word k."""
+    def receive(self, sent, first_index, words, upstream, noise, rng, transmitting=None):
+        """sent[p][i] is transmit symbol first_index + i, noise[p][k] the rms noise of word k.
+
+        transmitting[p][k] tells whether the upstream transmitter sends u[k] on pair p, so that
+        it echoes. The echo of every pair in lu per sample is kept in self.echo_signal.
+        """
         settings = self.settings
         pairs = len(sent)
         samples = 2 * words
@@ -103,6 +121,7 @@ class Channel:
 
         span = int(2 * (max(self.pair_delay(p) for p in range(pairs)) + 24))
         received = np.zeros((pairs, samples))
+        self.echo_signal = np.zeros((pairs, samples))
         for victim in range(pairs):
             kernel = settings.gain * self._sampled(self.pulse, self.pair_delay(victim), span)
             signal = np.convolve(upsampled[victim], kernel)[offset : offset + samples]
@@ -127,9 +146,10 @@ class Channel:
             if settings.echo:
                 echo = np.zeros(samples)
                 echo[0::2] = 2.0 * np.asarray(upstream[victim][:words], dtype=float) - 3.0
-                kernel = settings.echo * self._sampled(self.dispersion, 1.3, 40) * np.exp(
-                    -np.arange(40) / 24.0)
-                signal += np.convolve(echo, kernel)[:samples]
+                if transmitting is not None:
+                    echo[0::2] *= transmitting[victim][:words]
+                self.echo_signal[victim] = np.convolve(echo, self.echo_kernel())[:samples]
+                signal += self.echo_signal[victim]
 
             level = np.repeat(np.asarray(noise[victim], dtype=float), 2)
             signal += rng.standard_normal(samples) * level

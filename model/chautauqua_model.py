@@ -68,6 +68,11 @@ class Run:
     reads: dict = field(default_factory=dict)        # group -> [(address, data)]
     lane_windows: list = field(default_factory=list)
     events: list = field(default_factory=list)
+    estimates: np.ndarray = None                     # ec
+    echo_active: np.ndarray = None
+    window_valid: np.ndarray = None                  # wv
+    echo_valid: np.ndarray = None                    # ev
+    ffe_history: list = field(default_factory=list)  # (symbol, [pair][tap] coefficients)
 
     @property
     def windows(self):
@@ -124,9 +129,14 @@ class Chautauqua:
         self.top.reset_status |= 1
 
     # RUN
-    def run(self, stimulus, blocks, groups):
+    def run(self, stimulus, blocks, groups, timing=None):
         """blocks maps a config.hex line to its list of (address, data), groups maps a read
-        group to its addresses."""
+        group to its addresses.
+
+        timing maps a block to one line offset per write. The files leave the cycle at which a
+        write lands free, so a case is replayed with its writes moved to show that its expected
+        output does not depend on it.
+        """
         lines = stimulus.lines
         half = self.ffe_taps // 2
         pad = 32
@@ -146,6 +156,13 @@ class Chautauqua:
         unwrapped = np.zeros((PAIRS, lines), dtype=np.int64)
         dv = np.zeros((PAIRS, lines), dtype=bool)
         held = np.zeros((PAIRS, lines), dtype=bool)
+        estimates = np.zeros((PAIRS, lines), dtype=np.int64)
+        echo_active = np.zeros((PAIRS, lines), dtype=bool)
+        wv = np.zeros((PAIRS, lines), dtype=bool)
+        ev = np.zeros((PAIRS, lines), dtype=bool)
+        ffe_history = []
+        timing = timing or {}
+        scheduled = {}         # line -> [(block, write)]
 
         events = []
         sticky = []            # (line, kind, lane mask)
@@ -154,8 +171,8 @@ class Chautauqua:
         windows = [[] for _ in range(PAIRS)]
         taps_index = np.arange(self.ffe_taps)
 
-        def apply(block, line):
-            for address, data in blocks[block]:
+        def apply(block, line, writes=None):
+            for address, data in (blocks[block] if writes is None else writes):
                 event = self.write(address, data)
                 if event is not None:
                     events.append((line, *event))
@@ -187,13 +204,20 @@ class Chautauqua:
                 outstanding.remove(entry)
 
             # ACTIONS
-            if action in (ACTION_CONFIG, ACTION_CONFIG_HELD):
+            for block, write in scheduled.pop(index, []):
+                apply(block, index, [write])
+            if action in (ACTION_CONFIG, ACTION_CONFIG_HELD) and operand in timing:
+                for write, offset in zip(blocks[operand], timing[operand]):
+                    if offset:
+                        scheduled.setdefault(index + offset, []).append((operand, write))
+                    else:
+                        apply(operand, index, [write])
+            elif action in (ACTION_CONFIG, ACTION_CONFIG_HELD):
                 apply(operand, index)
             elif action == ACTION_CORE_RESET:
                 self.core_reset()
                 samples[:, : 2 * (index + pad)] = 0
                 valid[:, : index + pad] = False
-                upstream[:, : index + pad] = 0
                 even[:, :index] = 0
                 word_valid[:, :index] = False
                 events.append((index, "reset", operand))
@@ -227,8 +251,14 @@ class Chautauqua:
                 unwrapped[pair, index] = symbol.unwrapped
                 dv[pair, index] = symbol.valid
                 held[pair, index] = symbol.hold
+                estimates[pair, index] = symbol.estimate
+                echo_active[pair, index] = symbol.echo_active
+                wv[pair, index] = symbol.window_valid
+                ev[pair, index] = symbol.echo_valid
                 self.crosstalk.adapt(pair, index, symbol.sign, symbol.exponent, symbol.hold,
                                      regressors)
+            if self.final and index % 64 == 0:
+                ffe_history.append((index, [unit.ffe >> 8 for unit in self.lanes]))
             if action == ACTION_END:
                 break
 
@@ -247,7 +277,8 @@ class Chautauqua:
         self._resolve_top(reads, groups, alignment, sticky, events)
 
         return Run(codes, erasures, errors[:, :end], unwrapped[:, :end], dv[:, :end],
-                   held[:, :end], alignment, reads, windows, events)
+                   held[:, :end], alignment, reads, windows, events, estimates[:, :end],
+                   echo_active[:, :end], wv[:, :end], ev[:, :end], ffe_history)
 
     def _resolve_top(self, reads, groups, alignment, sticky, events):
         """Adds what the top model decides to the reads: LEADS, FIFO_EVENTS, lane overflow."""
@@ -350,6 +381,74 @@ def self_check():
     symbol = unit.step(0, window, True, 0, True, np.zeros(24, dtype=np.int64), 0)
     expect("lane level +7", symbol.code, 11)
     expect("lane error", symbol.error, 0)
+
+    # ECHO ESTIMATE OF A KNOWN WINDOW
+    silent = np.zeros(16, dtype=np.int64)
+    unit = Lane(16, final=True)
+    unit.tags = [True] * lane.ECHO_TAPS
+    unit.echo[0] = 0x01234
+    unit.echo[5] = -0x57F
+    unit.echo[23] = 0x7FF00
+    symbols = np.full(lane.ECHO_TAPS, 2, dtype=np.int64)
+    symbols[0], symbols[5], symbols[23] = 3, 0, 1
+    symbol = unit.step(0, silent, True, 0, True, symbols, 1)
+    # 18 * 3 + (-6) * (-3) + 2047 * (-1) = -1975, floor(-1975 / 8) = -247
+    expect("echo estimate", symbol.estimate, -247)
+    expect("echo estimate sliced", (symbol.code, symbol.error), (4, -23))
+    unit = Lane(16, final=True)
+    unit.tags = [True] * lane.ECHO_TAPS
+    unit.echo[:] = 0x7FF00
+    symbol = unit.step(0, silent, True, 0, True, np.full(lane.ECHO_TAPS, 3), 1)
+    expect("echo estimate wraps at 12 bits", symbol.estimate, 18423 - 16384)
+
+    # ONE ECHO TAP UPDATE
+    def update(step, value, error):
+        unit = Lane(16, final=True)
+        unit.converged = True
+        unit.adapt_enable = 1
+        unit.echo_step = step
+        unit.echo_enable = 1 << 3
+        unit.tags = [True] * lane.ECHO_TAPS
+        unit.window_valid = [True] * lane.DFE_TAPS
+        symbols = np.full(lane.ECHO_TAPS, 2, dtype=np.int64)
+        symbols[3] = (value + 3) // 2
+        symbol = unit.step(0, silent, True, 5 * 32 + error, True, symbols, 1)
+        unit.settle(lane.ECHO_DELAY - 1)
+        early = int(unit.echo[3])
+        unit.settle(lane.ECHO_DELAY)
+        others = int(np.abs(unit.echo).sum() - abs(unit.echo[3]))
+        return symbol.error, early, int(unit.echo[3]), others
+
+    expect("echo update, step 2, +3, e = +7", update(2, 3, 7), (7, 0, -3, 0))
+    expect("echo update, step 2, -1, e = -7", update(2, -1, -7), (-7, 0, -1, 0))
+    expect("echo update, step 8, +3, e = +7", update(8, 3, 7), (7, 0, 0, 0))
+    expect("echo update, step 8, -3, e = +7", update(8, -3, 7), (7, 0, 1, 0))
+    expect("echo update, step 8, -3, e = -20", update(8, -3, -20), (-20, 0, -1, 0))
+
+    # MIXED WINDOWS: RISE, FALL, RE-RISE BEFORE THE WINDOW REFILLED
+    unit = Lane(16, final=True)
+    unit.echo[0] = 64 << 8
+    mode = np.zeros(300, dtype=bool)
+    mode[30:100] = True
+    mode[130:200] = True
+    mode[210:] = True
+    trace = [unit.step(index, silent, True, 0, True, np.full(lane.ECHO_TAPS, 3), int(mode[index]))
+             for index in range(300)]
+    valid = [symbol.window_valid for symbol in trace]
+    estimate = [symbol.estimate for symbol in trace]
+    decided = [symbol.valid for symbol in trace]
+
+    def erased(first, last):
+        return [index for index in range(first, last) if not valid[index]]
+
+    expect("rise at 30: window erased", erased(0, 60), list(range(30, 53)))
+    expect("rise at 30: first estimate", (estimate[52], estimate[53]), (0, 24))
+    expect("rise at 30: decisions erased", [index for index in range(10, 60) if not decided[index]],
+           list(range(30, 57)))
+    expect("fall at 100: window erased", erased(60, 130), list(range(100, 123)))
+    expect("fall at 100: no estimate after", max(estimate[100:153]), 0)
+    expect("fall at 200, re-rise at 210: window erased", erased(160, 300), list(range(200, 233)))
+    expect("re-rise at 210: first estimate", (max(estimate[200:233]), estimate[233]), (0, 24))
 
     for failure in failures:
         print("FAIL", failure)

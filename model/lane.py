@@ -39,6 +39,10 @@ class Symbol:
     hold: bool         # lane taps held, also crosstalk_freeze
     sign: int          # quantized error towards the crosstalk partition, 0 when no update
     exponent: int
+    window_valid: bool = True    # wv
+    estimate: int = 0            # ec
+    echo_active: bool = False
+    echo_valid: bool = True      # ev
 
 
 class Lane:
@@ -54,7 +58,7 @@ class Lane:
         self.adapt_enable = 0
         self.ffe_step = 8
         self.dfe_step = 8
-        self.echo_step = 8
+        self.echo_step = 2 if self.final else 8
         self.ffe_enable = (1 << self.ffe_taps) - 1
         self.dfe_enable = 0xF
         self.echo_enable = (1 << ECHO_TAPS) - 1
@@ -90,9 +94,8 @@ class Lane:
         self.sum_changed = -(1 << 30)
         self.windows = []                     # (symbol, sum, frozen, converged)
 
-        # ECHO ENABLE TRACKING
-        self.echo_mode = False
-        self.echo_start = None
+        # ECHO MODE TAGS, m[k] .. m[k-23]
+        self.tags = [False] * ECHO_TAPS
 
     # REGISTER ACCESS
     def write(self, word, data):
@@ -192,7 +195,10 @@ class Lane:
     # SYMBOL
     def step(self, index, window, filter_valid, correction, correction_valid, upstream,
              upstream_mode):
-        """window holds x[2k+1-n] for n = 0 .. FFE_TAPS-1, upstream holds u[k-t] for t = 0 .. 23."""
+        """window holds x[2k+1-n] for n = 0 .. FFE_TAPS-1, upstream holds u[k-t] for t = 0 .. 23.
+
+        upstream_mode is the mode registered with word k, its tag m[k].
+        """
         self.settle(index)
 
         # FFE
@@ -202,18 +208,18 @@ class Lane:
         # ECHO ESTIMATE
         estimate = 0
         echo_active = False
+        echo_valid = True
         if self.final:
-            if upstream_mode and not self.echo_mode:
-                self.echo_start = index
-            self.echo_mode = bool(upstream_mode)
-            echo_active = self.echo_mode and index >= self.echo_start + ECHO_TAPS - 1
+            self.tags = [bool(upstream_mode)] + self.tags[:-1]
+            echo_active = all(self.tags)
+            echo_valid = echo_active or not any(self.tags)
             if echo_active:
                 values = 2 * upstream - 3
                 estimate = wrap(int(np.dot(self.echo >> 8, values)) >> 3, 12)
 
         # SLICER SUM AND VALIDITY
         total = wrap(output + correction + estimate, 12)
-        window_valid = filter_valid and correction_valid
+        window_valid = filter_valid and correction_valid and echo_valid
         valid = window_valid and all(self.window_valid)
 
         # RESIDUAL DFE AND SLICE
@@ -275,4 +281,5 @@ class Lane:
         self.window_valid = [window_valid] + self.window_valid[:-1]
 
         return Symbol(code, erasure, error, unwrapped, valid, hold,
-                      sign if (valid and not hold) else 0, exponent)
+                      sign if (valid and not hold) else 0, exponent, window_valid, estimate,
+                      echo_active, echo_valid)

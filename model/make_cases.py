@@ -13,20 +13,27 @@ import crosstalk
 import lane
 import top
 from channel import MARKER_CODES, Channel, ChannelSettings
-from chautauqua_model import (ACTION_CFG_RESET, ACTION_CONFIG, ACTION_CONFIG_HELD,
-                              ACTION_CORE_RESET, ACTION_END, ACTION_READ, Chautauqua, Stimulus,
-                              crosstalk_address, lane_address)
+from chautauqua_model import (ACCESS_CYCLES, ACTION_CFG_RESET, ACTION_CONFIG,
+                              ACTION_CONFIG_HELD, ACTION_CORE_RESET, ACTION_END, ACTION_READ,
+                              Chautauqua, Stimulus, crosstalk_address, lane_address)
 from top import CaseError
 from training import train
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 FFE_TAPS = 20
 PAIRS = 4
+ALL_PAIRS = tuple(range(PAIRS))
 LEAD_IN = 64
 TAIL = 120
 TRAINING_WORDS = 3000
 BLOCK_END = (0xFFF, 0xFFFFFFFF)
+
+# A write lands within MODE_LANDING lines of its action and its mixed windows end 23 words
+# later. The FFE windows stay invalid for FFE_TAPS / 2 - 1 words after a gap.
+MODE_LANDING = 64
+MODE_SETTLE = lane.ECHO_TAPS - 1 - (FFE_TAPS // 2 - 1)
 END_CODES = {0xFFFFFF: "new search", 0xFFFFFE: "cut short", 0xFFFFFD: "end of stimulus"}
+ECHO_GAIN = 0.145
 
 
 @dataclass
@@ -41,6 +48,10 @@ class Tuning:
     monitor_window: int = 7
     monitor_low: int = 0
     monitor_high: int = 0
+    echo_step: int = 8
+    echo_enable: int = 0xFFFFFF
+    upstream_mode: bool = False
+    starting_echo: tuple = ()        # lanes whose echo taps block 0 writes
 
 
 def per_lane(value, pair):
@@ -48,11 +59,14 @@ def per_lane(value, pair):
 
 
 class CaseBuilder:
-    def __init__(self, name, lines, settings, seed, tuning=None):
+    def __init__(self, name, lines, settings, seed, tuning=None, final=False, strict=False):
+        """strict holds the case to the access bound between actions and keeps stray markers
+        off the real ones. The earlier cases predate both rules."""
         self.name = name
         self.lines = lines
         self.settings = settings
         self.tuning = tuning or Tuning()
+        self.final = final
         self.rng = np.random.default_rng(seed)
         self.channel = Channel(settings)
 
@@ -72,6 +86,11 @@ class CaseBuilder:
         self.action = np.zeros(lines, dtype=np.int64)
         self.operand = np.zeros(lines, dtype=np.int64)
         self.upstream = self.rng.integers(0, 4, size=(PAIRS, lines))
+        self.transmitting = np.full((PAIRS, lines), self.tuning.upstream_mode)
+        self.echo_reads = self.tuning.upstream_mode
+        self.timing_blocks = []
+        self.mode = int(self.tuning.upstream_mode)
+        self.strict = strict
 
         # TRANSMIT DATA
         self.first = -(max(self.delay) + 64)
@@ -99,8 +118,9 @@ class CaseBuilder:
                   for p in range(PAIRS)]
         words = np.arange(200, TRAINING_WORDS - 40)
         dfe = list(self.settings.residual) + [0.0] * (4 - len(self.settings.residual))
+        echo = 2 * upstream - 3 if self.settings.echo else None
         return train(samples, lambda pair, index: unwrapped[pair][np.asarray(index) - first],
-                     FFE_TAPS, delays, words, dfe)
+                     FFE_TAPS, delays, words, dfe, echo=echo)
 
     def initial_config(self):
         tuning = self.tuning
@@ -110,7 +130,8 @@ class CaseBuilder:
         if tuning.missed_limit != 3:
             writes.append((top.MISSED_LIMIT, tuning.missed_limit))
         writes.append((top.RESET_STATUS, 1))
-        control = int(tuning.adapt) | tuning.ffe_step << 4 | tuning.dfe_step << 8 | 8 << 12
+        control = (int(tuning.adapt) | tuning.ffe_step << 4 | tuning.dfe_step << 8
+                   | tuning.echo_step << 12)
         for pair, fit in enumerate(self.fit):
             writes.append((lane_address(pair, lane.CONTROL), control))
             writes.append((lane_address(pair, lane.ERASE_THRESHOLD), tuning.erase_threshold))
@@ -127,6 +148,9 @@ class CaseBuilder:
                 coefficient = int(np.clip(round(value * 512), -512, 511))
                 if coefficient:
                     writes.append((lane_address(pair, lane.DFE_TAP + tap), coefficient << 10))
+            if pair in tuning.starting_echo:
+                writes += [(lane_address(pair, lane.ECHO_TAP + tap), value)
+                           for tap, value in enumerate(self.echo_taps(pair)) if value]
         writes.append((crosstalk_address(crosstalk.CONTROL),
                        int(tuning.adapt) | tuning.crosstalk_step << 4))
         for victim, fit in enumerate(self.fit):
@@ -140,7 +164,17 @@ class CaseBuilder:
                     if coefficient:
                         writes.append((crosstalk_address(crosstalk.TAP + 4 * number + tap),
                                        coefficient << 8))
+        if tuning.echo_enable != 0xFFFFFF:
+            writes += [(lane_address(pair, lane.ECHO_ENABLE), tuning.echo_enable)
+                       for pair in range(PAIRS)]
+        if tuning.upstream_mode:
+            writes.append((top.CONTROL, 0b011))
         return writes
+
+    def echo_taps(self, pair):
+        """Accumulator values of the echo taps of the fit."""
+        return [int(np.clip(round(value * 256), -2048, 2047)) << 8
+                for value in self.fit[pair]["echo"]]
 
     def initial_tap(self, address):
         for written, data in self.blocks[0]:
@@ -169,6 +203,42 @@ class CaseBuilder:
         self.put_action(line, ACTION_CONFIG_HELD if held else ACTION_CONFIG, start)
         return start
 
+    def set_mode(self, line, *modes, writes=()):
+        """Writes upstream_mode once for each value given, in one block after the writes given.
+
+        The files leave free the cycle at which a write lands, so the gap must cover every
+        window that the writes can make mixed.
+        """
+        count = len(writes) + len(modes)
+        settle = max(MODE_LANDING, ACCESS_CYCLES * count) + MODE_SETTLE
+        if self.valid[:, line : line + settle].any():
+            raise CaseError(f"upstream_mode write at {line} needs a gap of {settle} words")
+        start = self.configure(line, list(writes) + [(top.CONTROL, 0b010 | mode)
+                                                     for mode in modes])
+        self.timing_blocks.append(start)
+        self.mode = modes[-1]
+        return start
+
+    def restart(self, line):
+        """Restarts the alignment search, so that the decoder stream stops until the next
+        accepted markers."""
+        self.configure(line, [(top.CONTROL, 0b110 | self.mode)])
+
+    def check_spacing(self):
+        """Every action's accesses may take ACCESS_CYCLES each before the next action."""
+        lines = np.flatnonzero(self.action)
+        for line, following in zip(lines[:-1], lines[1:]):
+            code = int(self.action[line])
+            operand = int(self.operand[line])
+            if code == ACTION_CONFIG:
+                count = len(self.blocks[operand])
+            elif code == ACTION_READ:
+                count = len(self.groups[operand])
+            else:
+                continue
+            if following - line < ACCESS_CYCLES * count and self.action[following] != ACTION_END:
+                raise CaseError(f"{count} accesses at line {line} reach the action at {following}")
+
     def read(self, line, group, addresses):
         self.groups[group] = list(addresses)
         self.put_action(line, ACTION_READ, group)
@@ -191,6 +261,9 @@ class CaseBuilder:
             addresses += [lane_address(pair, lane.STATUS), lane_address(pair, lane.MONITOR_SUM)]
         addresses += [crosstalk_address(crosstalk.TAP + tap) for tap in range(48)]
         addresses += [top.LEADS, top.FIFO_EVENTS]
+        if self.echo_reads:
+            addresses += [lane_address(pair, lane.ECHO_TAP + tap) for pair in range(PAIRS)
+                          for tap in range(lane.ECHO_TAPS)]
         return addresses
 
     # MARKERS
@@ -213,6 +286,10 @@ class CaseBuilder:
             self.data[pair, index - 7 : index + 1] = MARKER_CODES
             if self.data[pair, index - 8] == 15:
                 self.data[pair, index - 8] = 3
+            # A run of 0, 15 after the marker would make a stray marker that overlaps it, and
+            # the stray marker's removal would break this one.
+            if self.strict and self.data[pair, index + 1] == 0:
+                self.data[pair, index + 1] = 1
 
     def false_marker(self, pair, word):
         """word is the eighth symbol on that lane."""
@@ -234,7 +311,7 @@ class CaseBuilder:
         self._remove_stray_markers()
         sent = [self.channel.precode(row)[0] for row in self.data]
         samples = self.channel.receive(sent, self.first, self.lines, self.upstream, self.noise,
-                                       self.rng)
+                                       self.rng, self.transmitting)
         return Stimulus(samples, self.valid.copy(), self.upstream.copy(), self.action.copy(),
                         self.operand.copy())
 
@@ -252,8 +329,10 @@ class CaseBuilder:
                     row[start + 3] = 7
 
     def run(self):
+        if self.strict:
+            self.check_spacing()
         stimulus = self.stimulus()
-        model = Chautauqua(FFE_TAPS)
+        model = Chautauqua(FFE_TAPS, self.final)
         self.result = model.run(stimulus, self.blocks, self.groups)
         self.stimulus_data = stimulus
         if self.check:
@@ -299,6 +378,60 @@ class CaseBuilder:
         for state, totals in sorted(sums.items()):
             lines.append(f"monitor windows frozen={int(state[0])} converged={int(state[1])}: "
                          f"{len(totals)}, sums {min(totals)} to {max(totals)}")
+        if self.final:
+            lines += self.echo_report()
+        return lines
+
+    def echo_at_slicer(self):
+        """The channel's echo after the FFE coefficients in use, in lu, by pair and symbol."""
+        result = self.result
+        echo = self.channel.echo_signal
+        length = result.codes.shape[1]
+        echo_slicer = np.zeros((PAIRS, length))
+        history = result.ffe_history
+        for number, (index, coefficients) in enumerate(history):
+            end = history[number + 1][0] if number + 1 < len(history) else length
+            words = np.arange(index, min(end, length))
+            window = 2 * words[:, None] + 1 - np.arange(FFE_TAPS)[None, :]
+            for pair in range(PAIRS):
+                samples = np.where(window >= 0, echo[pair][np.maximum(window, 0)], 0.0)
+                echo_slicer[pair, words] = samples @ coefficients[pair] / 1024.0
+        return echo_slicer
+
+    def echo_report(self, span=500):
+        result = self.result
+        active = result.echo_active
+        mixed = ", ".join(f"{first}-{last}" for first, last in runs(~result.echo_valid[0]))
+        stale = int(((result.estimates != 0) & ~active).sum())
+        lines = [f"estimate active on {active.mean():.1%} of symbols, nonzero outside an active "
+                 f"window on {stale}; mixed windows on lane 0: {mixed or 'none'}"]
+        spread = {start: [1 + 11 * number for number in range(len(self.blocks[start]))]
+                  for start in self.timing_blocks if len(self.blocks[start]) > 1}
+        if spread:
+            variant = Chautauqua(FFE_TAPS, self.final).run(self.stimulus_data, self.blocks,
+                                                           self.groups, spread)
+            mixed = ", ".join(f"{first}-{last}" for first, last in runs(~variant.echo_valid[0]))
+            lines.append(f"with the writes of a block 11 lines apart: mixed windows on lane 0: "
+                         f"{mixed}")
+        if not self.settings.echo:
+            return lines
+        echo = self.echo_at_slicer()
+        residual = echo + result.estimates / 32.0
+        error = result.errors / 32.0
+        valid = result.valid & self.transmitting[:, : echo.shape[1]]
+        start = int(np.flatnonzero(valid.any(axis=0))[0]) if valid.any() else 0
+        fit = np.sqrt(5.0 * np.mean([np.sum(fit["echo"] ** 2) for fit in self.fit]))
+        lines.append(f"echo at the slicer {rms(echo, valid):.3f} lu rms (fit {fit:.3f})")
+        if (result.valid & ~valid).any():
+            lines.append(f"slicer error {rms(error, result.valid & ~valid):.3f} lu rms "
+                         f"without echo")
+        lines.append(f"by {span} symbols from {start}: residual echo, slicer error (lu rms)")
+        for first in range(start, echo.shape[1], span):
+            part = valid.copy()
+            part[:, :first] = False
+            part[:, first + span :] = False
+            if part.sum() > span:
+                lines.append(f"    {first:5d}  {rms(residual, part):.3f}  {rms(error, part):.3f}")
         return lines
 
     # FILES
@@ -327,7 +460,7 @@ class CaseBuilder:
             for group, address, data in taps:
                 handle.write(f"{group:01x}{address:03x}{data & 0xFFFFFFFF:08x}\n")
         meta = [stimulus.lines, len(self.config), len(expected), len(taps), self.tuning.period,
-                FFE_TAPS, 0, 0]
+                FFE_TAPS, int(self.final), 0]
         with open(folder / "meta.hex", "w") as handle:
             for value in meta:
                 handle.write(f"{value:08x}\n")
@@ -347,6 +480,16 @@ def encode_line(stimulus, line):
         value |= int(stimulus.valid[pair, line]) << (64 + pair)
         value |= int(stimulus.upstream[pair, line]) << (68 + 2 * pair)
     return value | action << 76
+
+
+def runs(flags):
+    """First and last index of every run of true flags."""
+    edges = np.flatnonzero(np.diff(np.concatenate(([0], flags.astype(int), [0]))))
+    return [(int(first), int(last) - 1) for first, last in zip(edges[0::2], edges[1::2])]
+
+
+def rms(values, mask):
+    return float(np.sqrt(np.mean(values[mask] ** 2))) if mask.any() else float("nan")
 
 
 # REPLAY FROM FILES
@@ -396,12 +539,12 @@ def load(folder):
     return meta, stimulus, blocks, groups, read_hex(folder / "expected.hex"), taps
 
 
-def replay(folder, extra=None):
+def replay(folder, extra=None, timing=None, label=None):
     """Runs the model from a case's files and compares its expected output and reads."""
     meta, stimulus, blocks, groups, expected, taps = load(folder)
     if extra:
         stimulus = insert_invalid(stimulus, *extra)
-    result = Chautauqua(meta[5]).run(stimulus, blocks, groups)
+    result = Chautauqua(meta[5], bool(meta[6])).run(stimulus, blocks, groups, timing)
     words = []
     for segment in result.alignment.segments:
         words += segment.words + [segment.end]
@@ -409,6 +552,8 @@ def replay(folder, extra=None):
              for address, data in result.reads[group][1]]
     same = words == expected and reads == taps
     detail = "" if extra is None else f" with {extra[1]} invalid words added at line {extra[0]}"
+    if label:
+        detail += " " + label
     print(f"{Path(folder).name}: replay{detail} {'matches' if same else 'DIFFERS'}")
     return same
 
@@ -429,15 +574,15 @@ def base_settings(**changes):
     return replace(ChannelSettings(), **changes)
 
 
-def case_workload():
-    builder = CaseBuilder("workload", 4800, base_settings(), 101, Tuning(period=1024))
+def case_workload(final=False):
+    builder = CaseBuilder("workload", 4800, base_settings(), 101, Tuning(period=1024), final)
     builder.place_markers(420)
     builder.finish(builder.lines - TAIL)
     return builder
 
 
-def case_valid_gaps():
-    builder = CaseBuilder("valid_gaps", 3300, base_settings(), 102)
+def case_valid_gaps(final=False):
+    builder = CaseBuilder("valid_gaps", 3300, base_settings(), 102, final=final)
     builder.place_markers(400)
     for start, length in ((650, 1), (1150, 1), (1300, 3), (1700, 1), (1704, 1), (2100, 16)):
         builder.gap([1], start, length)
@@ -453,10 +598,10 @@ def case_valid_gaps():
     return builder
 
 
-def case_skew():
+def case_skew(final=False):
     settings = base_settings(skew=(0, 6, 13, 20), fraction=(0.0, 0.4, 0.2, 0.7),
                              fext_position=(0.35,) * 12)
-    builder = CaseBuilder("skew", 5300, settings, 103)
+    builder = CaseBuilder("skew", 5300, settings, 103, final=final)
     builder.place_markers(430)
 
     # every filter then steps through the other six window offsets and back,
@@ -472,9 +617,9 @@ def case_skew():
     return builder
 
 
-def case_marker_loss():
+def case_marker_loss(final=False):
     settings = base_settings(skew=(0, 12, 100, 115), fraction=(0.0, 0.3, 0.5, 0.2), fext=0.012)
-    builder = CaseBuilder("marker_loss", 4300, settings, 104, Tuning(missed_limit=2))
+    builder = CaseBuilder("marker_loss", 4300, settings, 104, Tuning(missed_limit=2), final)
     builder.place_markers(400)
     skew = builder.skew
 
@@ -496,8 +641,8 @@ def case_marker_loss():
     return builder
 
 
-def case_overflow():
-    builder = CaseBuilder("overflow", 3000, base_settings(), 105)
+def case_overflow(final=False):
+    builder = CaseBuilder("overflow", 3000, base_settings(), 105, final=final)
     builder.place_markers(400)
     stop = builder.markers[1] + 200
     builder.configure(stop, [(top.CONTROL, 0b000)])
@@ -515,9 +660,9 @@ def case_overflow():
 FREEZE_NOISE = ((0, 0.02), (1300, 0.13), (1800, 0.45), (2150, 0.13), (2750, 0.02))
 
 
-def case_freeze():
+def case_freeze(final=False):
     def build(tuning):
-        builder = CaseBuilder("freeze", 3500, base_settings(), 106, tuning)
+        builder = CaseBuilder("freeze", 3500, base_settings(), 106, tuning, final)
         builder.place_markers(400)
         for start, level in FREEZE_NOISE:
             builder.noise[:, start:] = level
@@ -556,23 +701,37 @@ def check_freeze(result, edges):
                 raise CaseError(f"lane {pair} monitor states {found} in stretch {number}")
 
 
-def case_upstream_mode():
-    builder = CaseBuilder("upstream_mode", 2600, base_settings(), 107)
+def case_upstream_mode(final=False):
+    tuning = Tuning(echo_enable=0) if final else Tuning()
+    builder = CaseBuilder("upstream_mode", 2600, base_settings(), 107, tuning, final)
     builder.place_markers(400)
     builder.gap(range(PAIRS), 1000, 120)
-    builder.configure(1040, [(top.CONTROL, 0b011)])
-    held = [lane_address(0, lane.FFE_TAP + tap) for tap in range(3, 9)]
-    held += [lane_address(2, lane.DFE_TAP), lane_address(3, lane.DFE_TAP + 1)]
-    held += [crosstalk_address(crosstalk.TAP + 16 + tap) for tap in range(4)]
-    builder.read(1300, 1, held)
+    if not final:
+        builder.configure(1040, [(top.CONTROL, 0b011)])
+        held = [lane_address(0, lane.FFE_TAP + tap) for tap in range(3, 9)]
+        held += [lane_address(2, lane.DFE_TAP), lane_address(3, lane.DFE_TAP + 1)]
+        held += [crosstalk_address(crosstalk.TAP + 16 + tap) for tap in range(4)]
+        builder.read(1300, 1, held)
+        builder.gap(range(PAIRS), 1700, 120)
+        builder.configure(1740, [(top.CONTROL, 0b010)])
+        builder.finish(builder.lines - TAIL)
+        return builder
+
+    # The lane and crosstalk taps go on adapting in upstream mode. The echo taps are held at
+    # zero, so the estimate stays zero and only the mixed windows inside the gaps are erased.
+    builder.echo_reads = True
+    builder.set_mode(1040, 1)
+    builder.read(1300, 1, [top.CONTROL, lane_address(0, lane.CONTROL),
+                           lane_address(1, lane.ECHO_ENABLE), lane_address(2, lane.ECHO_TAP),
+                           lane_address(3, lane.ECHO_TAP + 23)])
     builder.gap(range(PAIRS), 1700, 120)
-    builder.configure(1740, [(top.CONTROL, 0b010)])
+    builder.set_mode(1740, 0)
     builder.finish(builder.lines - TAIL)
     return builder
 
 
-def case_tap_enable():
-    builder = CaseBuilder("tap_enable", 2500, base_settings(), 108)
+def case_tap_enable(final=False):
+    builder = CaseBuilder("tap_enable", 2500, base_settings(), 108, final=final)
     builder.place_markers(400)
     builder.gap(range(PAIRS), 1000, 330)
     ffe = lane_address(1, lane.FFE_TAP + 5)
@@ -598,8 +757,8 @@ RESET_READS = [top.RESET_STATUS, top.MARKER_PERIOD, top.MISSED_LIMIT, top.LEADS,
                crosstalk_address(crosstalk.OFFSET + 5), crosstalk_address(crosstalk.TAP + 9)]
 
 
-def case_core_reset():
-    builder = CaseBuilder("core_reset", 3700, base_settings(), 109)
+def case_core_reset(final=False):
+    builder = CaseBuilder("core_reset", 3700, base_settings(), 109, final=final)
     builder.place_markers(400)
     for group, (reset, width) in enumerate(((1150, 1), (2186, 12)), start=1):
         builder.put_action(reset, ACTION_CORE_RESET, width)
@@ -615,8 +774,8 @@ CFG_READS = [top.ID, top.RESET_STATUS, top.MARKER_PERIOD, top.LEADS,
              lane_address(3, lane.FFE_LENGTH), crosstalk_address(crosstalk.OFFSET + 4)]
 
 
-def case_cfg_reset():
-    builder = CaseBuilder("cfg_reset", 2600, base_settings(), 110, Tuning(period=1024))
+def case_cfg_reset(final=False):
+    builder = CaseBuilder("cfg_reset", 2600, base_settings(), 110, Tuning(period=1024), final)
     builder.place_markers(420)
     for group, (reset, width) in enumerate(((1000, 1), (1900, 3)), start=1):
         builder.put_action(reset, ACTION_CFG_RESET, width)
@@ -625,10 +784,157 @@ def case_cfg_reset():
     return builder
 
 
-def case_wrapped_decisions():
+def case_wrapped_decisions(final=False):
     settings = base_settings(precoder=(0.9, 0.3), gain=0.62)
-    builder = CaseBuilder("wrapped_decisions", 2200, settings, 111)
+    builder = CaseBuilder("wrapped_decisions", 2200, settings, 111, final=final)
     builder.place_markers(400)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+# ECHO CASES
+def echo_settings(**changes):
+    return base_settings(echo=ECHO_GAIN, **changes)
+
+
+def case_echo_on(final=True):
+    builder = CaseBuilder("echo_on", 5600, echo_settings(), 121, Tuning(echo_step=2), final,
+                          strict=True)
+    builder.place_markers(400)
+    builder.echo_reads = True
+
+    # the upstream transmitter starts inside the gap in which the mode rises, with zero taps
+    builder.gap(range(PAIRS), 700, 100)
+    builder.transmitting[:, 710:] = True
+    builder.set_mode(705, 1)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_echo_toggle(final=True):
+    builder = CaseBuilder("echo_toggle", 3200, echo_settings(), 122,
+                          Tuning(echo_step=2, starting_echo=ALL_PAIRS), final, strict=True)
+    builder.place_markers(400)
+    builder.echo_reads = True
+
+    # rise with the starting taps, before the first search ends
+    builder.gap(range(PAIRS), 140, 100)
+    builder.set_mode(145, 1)
+    builder.transmitting[:, 150:] = True
+
+    # Every later change has an active estimate or live taps, and the symbols around it depend
+    # on the cycle at which the write lands. A restart keeps them out of the decoder stream, and
+    # the next markers come after the gap.
+    builder.restart(1036)
+    builder.gap(range(PAIRS), 1140, 120)
+    builder.set_mode(1145, 0)
+    builder.transmitting[:, 1150:] = False
+
+    # the taps keep their values while the estimate is off
+    builder.read(1270, 1, [lane_address(pair, lane.ECHO_TAP + tap)
+                           for pair in (0, 2) for tap in range(4, 8)])
+
+    # a rise, a fall before the window filled and a re-rise before it emptied
+    builder.restart(1548)
+    builder.gap(range(PAIRS), 1652, 140)
+    builder.set_mode(1657, 1, 0, 1)
+    builder.transmitting[:, 1662:] = True
+
+    # a quick fall and rise while the estimate is active
+    builder.restart(2060)
+    builder.gap(range(PAIRS), 2164, 100)
+    builder.set_mode(2169, 0, 1)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_echo_host(final=True):
+    builder = CaseBuilder("echo_host", 2800, echo_settings(), 123,
+                          Tuning(echo_step=2, starting_echo=(0, 2)), final, strict=True)
+    builder.place_markers(1300)
+    builder.echo_reads = True
+
+    # starting taps of lanes 1 and 3 written while the mode is low, lanes 0 and 2 have theirs
+    # from block 0; bits above 19 are dropped
+    written = {}
+    for pair, taps in ((1, range(3, 11)), (3, range(4, 8))):
+        for tap in taps:
+            written[lane_address(pair, lane.ECHO_TAP + tap)] = builder.echo_taps(pair)[tap]
+    addresses = list(written)
+    writes = [(address, value) for address, value in written.items()]
+    negative = next(number for number, (_, value) in enumerate(writes) if value < 0)
+    positive = next(number for number, (_, value) in enumerate(writes) if value > 0)
+    writes[negative] = (writes[negative][0], (writes[negative][1] & 0xFFFFF) | 0x0AB00000)
+    writes[positive] = (writes[positive][0], writes[positive][1] | 0x5A500000)
+    builder.configure(100, writes)
+    builder.read(500, 1, addresses)
+
+    # lane 1 holds taps 4 to 6 and lane 3 its written taps; the other taps adapt
+    held = {1: range(4, 7), 3: range(4, 8)}
+    enables = [(lane_address(pair, lane.ECHO_ENABLE),
+                0xFFFFFF & ~sum(1 << tap for tap in taps)) for pair, taps in held.items()]
+    builder.gap(range(PAIRS), 890, 130)
+    builder.set_mode(900, 1, writes=enables)
+    builder.transmitting[:, 905:] = True
+
+    # a write in upstream mode takes effect too
+    rewritten = lane_address(3, lane.ECHO_TAP + 6)
+    builder.gap(range(PAIRS), 1100, 60)
+    builder.configure(1105, [(rewritten, written[rewritten] + (7 << 8))])
+
+    builder.read(1500, 2, [lane_address(1, lane.ECHO_TAP + tap) for tap in held[1]]
+                 + [rewritten] + [address for address, _ in enables])
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+ECHO_CORE_READS = [top.CONTROL, top.RESET_STATUS,
+                   lane_address(0, lane.ECHO_TAP + 5), lane_address(1, lane.ECHO_TAP),
+                   lane_address(2, lane.ECHO_TAP + 23), lane_address(3, lane.ECHO_TAP + 6),
+                   lane_address(0, lane.ECHO_ENABLE), lane_address(3, lane.ECHO_ENABLE),
+                   lane_address(1, lane.CONTROL), lane_address(2, lane.CONTROL)]
+
+
+def case_echo_core_reset(final=True):
+    tuning = Tuning(echo_step=3, echo_enable=0x00FFFF, upstream_mode=True,
+                    starting_echo=ALL_PAIRS)
+    builder = CaseBuilder("echo_core_reset", 2600, echo_settings(), 124, tuning, final,
+                          strict=True)
+    builder.place_markers(400)
+
+    # the reset clears the taps, the enables, echo_step and upstream_mode, and block 0 sets
+    # them again, the mode last
+    builder.put_action(1100, ACTION_CORE_RESET, 5)
+    builder.read(1101, 1, ECHO_CORE_READS)
+    builder.gap(range(PAIRS), 1108, 422)
+    builder.put_action(1440, ACTION_CONFIG_HELD, 0)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+ECHO_CFG_READS = [top.ID, top.RESET_STATUS, top.CONTROL, lane_address(0, lane.CONTROL),
+                  lane_address(1, lane.ECHO_ENABLE), lane_address(2, lane.ECHO_TAP + 6),
+                  lane_address(3, lane.ECHO_TAP + 6)]
+
+
+def case_echo_cfg_reset(final=True):
+    tuning = Tuning(period=1024, echo_step=2, echo_enable=0xFFFFBF, upstream_mode=True,
+                    starting_echo=ALL_PAIRS)
+    builder = CaseBuilder("echo_cfg_reset", 2600, echo_settings(), 125, tuning, final,
+                          strict=True)
+    builder.place_markers(420)
+    for group, (reset, width) in enumerate(((1000, 1), (1900, 3)), start=1):
+        builder.put_action(reset, ACTION_CFG_RESET, width)
+        builder.read(reset + 1, group, ECHO_CFG_READS)
+    builder.finish(builder.lines - TAIL)
+    return builder
+
+
+def case_echo_workload(final=True):
+    tuning = Tuning(period=1024, echo_step=2, upstream_mode=True, starting_echo=ALL_PAIRS)
+    builder = CaseBuilder("echo_workload", 3600, echo_settings(), 126, tuning, final,
+                          strict=True)
+    builder.place_markers(420)
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -636,37 +942,71 @@ def case_wrapped_decisions():
 CASE_LIST = [case_workload, case_valid_gaps, case_skew, case_marker_loss, case_overflow,
              case_freeze, case_upstream_mode, case_tap_enable, case_core_reset, case_cfg_reset,
              case_wrapped_decisions]
+ECHO_CASES = [case_echo_on, case_echo_toggle, case_echo_core_reset, case_echo_cfg_reset,
+              case_echo_host, case_echo_workload]
+
+
+def robust(builder, folder):
+    """Replays a case as written and with every freedom that the bench or the RTL may take."""
+    same = replay(folder)
+    for count in (1, 2, 3):
+        same &= replay(folder, (0, count))
+    for line in np.flatnonzero(builder.action == ACTION_CONFIG_HELD):
+        for count in (1, 2, 5):
+            same &= replay(folder, (int(line) + 1, count))
+    for label, offsets in timing_variants(builder):
+        same &= replay(folder, timing=offsets, label=label)
+    return same
+
+
+def timing_variants(builder):
+    """Landing cycles of the upstream_mode writes: all late together, or spread out."""
+    sizes = {start: len(builder.blocks[start]) for start in builder.timing_blocks}
+    if not sizes:
+        return []
+    variants = []
+    for delay in (1, 7, 20, 41, MODE_LANDING):
+        variants.append((f"with upstream_mode writes {delay} lines late",
+                         {start: [delay] * size for start, size in sizes.items()}))
+    for spacing in (3, 11, 22, 30):
+        if max(sizes.values()) > 1:
+            variants.append((f"with upstream_mode writes {spacing} lines apart",
+                             {start: [1 + spacing * number for number in range(size)]
+                              for start, size in sizes.items()}))
+    return variants
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
+    parser.add_argument("--final", action="store_true",
+                        help="write the final revision's cases, with the echo canceller")
+    parser.add_argument("--output", type=Path, default=CASES,
+                        help="folder that holds the case folders")
     parser.add_argument("--robust", action="store_true",
                         help="also replay each case with extra invalid words where the bench "
-                        "may add them")
+                        "may add them, and with the upstream_mode writes moved")
     arguments = parser.parse_args()
+    functions = CASE_LIST + (ECHO_CASES if arguments.final else [])
     total = 0
-    for function in CASE_LIST:
+    status = 0
+    for function in functions:
         name = function.__name__[len("case_"):]
         if arguments.names and name not in arguments.names:
             continue
         started = time.time()
-        builder = function()
+        builder = function(final=arguments.final)
         builder.run()
-        folder = CASES / name
+        folder = arguments.output / name
         builder.write(folder)
         total += builder.lines
         print(f"{name}: {builder.lines} cycles, {time.time() - started:.1f} s")
         for line in builder.report():
             print("    " + line)
-        if arguments.robust:
-            replay(folder)
-            for count in (1, 2, 3):
-                replay(folder, (0, count))
-            for line in np.flatnonzero(builder.action == ACTION_CONFIG_HELD):
-                for count in (1, 2, 5):
-                    replay(folder, (int(line) + 1, count))
+        if arguments.robust and not robust(builder, folder):
+            status = 1
     print(f"total stimulus {total} cycles")
+    sys.exit(status)
 
 
 if __name__ == "__main__":

@@ -5,7 +5,9 @@ include tools/tools.mk
 include scripts/ci.mk
 include scripts/checks.mk
 -include flow/top_route.mk
+include eco/final.mk
 include scripts/signoff.mk
+include scripts/handoff.mk
 
 .PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
 all: place defs picture

@@ -4,9 +4,13 @@ TOP        := chautauqua
 LEVELS     := $(PARTITIONS) $(TOP)
 
 # SOURCES
-lane_SOURCES       = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv))
-crosstalk_SOURCES  = $(sort $(wildcard rtl/common/*.sv rtl/crosstalk/*.sv))
-chautauqua_SOURCES = $(sort $(wildcard rtl/common/*.sv rtl/lane/*.sv rtl/crosstalk/*.sv rtl/top/*.sv))
+# The final revision builds from a patched copy of the tree (eco/final.mk).
+RTL_DIR  ?= rtl
+TEST_DIR ?= tests
+lane_SOURCES       = $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/lane/*.sv))
+crosstalk_SOURCES  = $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/crosstalk/*.sv))
+chautauqua_SOURCES = $(sort $(wildcard $(RTL_DIR)/common/*.sv $(RTL_DIR)/lane/*.sv $(RTL_DIR)/crosstalk/*.sv \
+                       $(RTL_DIR)/top/*.sv))
 chautauqua_BLACKBOXES = lane crosstalk
 lane_RESETS       = core_rst_n
 crosstalk_RESETS  = core_rst_n

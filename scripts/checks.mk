@@ -33,7 +33,7 @@ check-four-state-chautauqua: $(chautauqua_FOUR_STATE_NETLISTS)
 
 check-four-state-%: $(BUILD)/%/synth.v FORCE
 	python3 scripts/four_state.py $* --netlist $< $($*_FOUR_STATE_NETLISTS) \
-	  --bench tests/four_state/$*_four_state_tb.sv --models $(CELL_MODELS) \
+	  --bench $(TEST_DIR)/four_state/$*_four_state_tb.sv --models $(CELL_MODELS) \
 	  --macro-models $(SRAM_MODEL) --out $(CHECKS_OUT)/four_state/$*
 
 # CROSSTALK ADAPTATION BOUND

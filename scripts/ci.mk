@@ -2,11 +2,17 @@
 CI_OUT      = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
 
-ci: $(addprefix ci-function-,$(LEVELS)) $(addprefix ci-early-,$(LEVELS)) ci-floorplan
+ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final $(addprefix ci-early-,$(LEVELS)) ci-floorplan
 
 # function checks on the RTL
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$*.function
+
+# the final revision's RTL and bench, on the patched copy of the tree
+CI_FINAL = lock,design,bench
+ci-function-final: $(FINAL_TREE)/applied
+	signoff run signoff/lane-final.toml --only $(CI_FINAL) --out $(CI_OUT)/lane-final.function
+	signoff run signoff/$(TOP)-final.toml --only $(CI_FINAL) --out $(CI_OUT)/$(TOP)-final.function
 
 # early timing checks, on the placed lane and the other levels' netlists
 ci-early-lane: $(BUILD)/lane/placed.def

@@ -880,7 +880,7 @@ def case_echo_host(final=True):
     # a write in upstream mode takes effect too
     rewritten = lane_address(3, lane.ECHO_TAP + 6)
     builder.gap(range(PAIRS), 1100, 60)
-    builder.configure(1105, [(rewritten, written[rewritten] + (7 << 8))])
+    builder.configure(1125, [(rewritten, written[rewritten] + (7 << 8))])
 
     builder.read(1500, 2, [lane_address(1, lane.ECHO_TAP + tap) for tap in held[1]]
                  + [rewritten] + [address for address, _ in enables])
@@ -932,7 +932,7 @@ def case_echo_cfg_reset(final=True):
 
 def case_echo_workload(final=True):
     tuning = Tuning(period=1024, echo_step=2, upstream_mode=True, starting_echo=ALL_PAIRS)
-    builder = CaseBuilder("echo_workload", 3600, echo_settings(), 126, tuning, final,
+    builder = CaseBuilder("echo_workload", 3700, echo_settings(), 126, tuning, final,
                           strict=True)
     builder.place_markers(420)
     builder.finish(builder.lines - TAIL)

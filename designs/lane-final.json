@@ -29,18 +29,18 @@
       "build/final/tree/tests/cases"
     ],
     "plusargs": [
-      "+test=workload +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_workload +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_on +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_toggle +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_core_reset +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_cfg_reset +revision=final +cases=build/final/tree/tests/cases",
+      "+test=echo_host +revision=final +cases=build/final/tree/tests/cases",
       "+test=valid_gaps +revision=final +cases=build/final/tree/tests/cases",
       "+test=skew +revision=final +cases=build/final/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/final/tree/tests/cases",
       "+test=overflow +revision=final +cases=build/final/tree/tests/cases",
-      "+test=freeze +revision=final +cases=build/final/tree/tests/cases",
       "+test=tap_enable +revision=final +cases=build/final/tree/tests/cases",
-      "+test=wrapped_decisions +revision=final +cases=build/final/tree/tests/cases",
-      "+test=axi +revision=final +cases=build/final/tree/tests/cases",
-      "+test=echo_toggle +revision=final +cases=build/final/tree/tests/cases",
-      "+test=echo_core_reset +revision=final +cases=build/final/tree/tests/cases",
-      "+test=echo_cfg_reset +revision=final +cases=build/final/tree/tests/cases"
+      "+test=axi +revision=final +cases=build/final/tree/tests/cases"
     ],
     "instance": "dut.u_lane0",
     "timescale": "1ns/1ps"

@@ -8,11 +8,11 @@ ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final $(addprefix ci-early-,
 ci-function-%:
 	signoff run signoff/$*.toml --only $(CI_FUNCTION) --out $(CI_OUT)/$*.function
 
-# the final revision's RTL and bench, on the patched copy of the tree
-CI_FINAL = lock,design,bench
+# the final revision's RTL and bench, on the patched copy of the tree; both
+# levels run the same bench, so the top's is left to make signoff
 ci-function-final: $(FINAL_TREE)/applied
-	signoff run signoff/lane-final.toml --only $(CI_FINAL) --out $(CI_OUT)/lane-final.function
-	signoff run signoff/$(TOP)-final.toml --only $(CI_FINAL) --out $(CI_OUT)/$(TOP)-final.function
+	signoff run signoff/lane-final.toml --only lock,design,bench --out $(CI_OUT)/lane-final.function
+	signoff run signoff/$(TOP)-final.toml --only lock,design --out $(CI_OUT)/$(TOP)-final.function
 
 # early timing checks, on the placed lane and the other levels' netlists
 ci-early-lane: $(BUILD)/lane/placed.def

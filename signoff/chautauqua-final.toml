@@ -58,7 +58,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # POWER
 
 [power]
-workload = "test=workload,revision=final,cases=build/final/tree/tests/cases"
+workload = "test=echo_workload,revision=final,cases=build/final/tree/tests/cases"
 
 
 # STRUCTURE
@@ -67,3 +67,20 @@ workload = "test=workload,revision=final,cases=build/final/tree/tests/cases"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "registers are 32-bit words, so the byte address bits 1:0 are ignored as the specification states"
+
+# FURTHER RUNS
+# The bench takes twelve runs; the final revision's other six cases run here,
+# for coverage and mutants.
+
+[[extra_bench]]
+top = "chautauqua_tb"
+files = ["build/final/tree/rtl/crosstalk/*.sv", "build/final/tree/rtl/top/*.sv", "build/final/tree/tb/chautauqua_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=workload +revision=final +cases=build/final/tree/tests/cases",
+  "+test=freeze +revision=final +cases=build/final/tree/tests/cases",
+  "+test=upstream_mode +revision=final +cases=build/final/tree/tests/cases",
+  "+test=core_reset +revision=final +cases=build/final/tree/tests/cases",
+  "+test=cfg_reset +revision=final +cases=build/final/tree/tests/cases",
+  "+test=wrapped_decisions +revision=final +cases=build/final/tree/tests/cases",
+]

@@ -3,8 +3,9 @@ export DESIGN_NICKNAME = lane
 include $(FLOW_DIR)/common.mk
 
 # FLOORPLAN
-# The outline holds the final revision's logic (8% above the base lane) and the
-# SRAM at 54%, so the base lane starts near 50%.
+# The outline was sized for the final revision at 8% above the base lane and
+# 54%, so the base lane starts near 50%. The final lane came out 32% above the
+# base and starts near 67% in the same outline.
 export DIE_AREA  = 0 0 72.360 72.360
 export CORE_AREA = 1.080 1.080 71.280 71.280
 export MAX_ROUTING_LAYER   = M6

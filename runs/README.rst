@@ -108,6 +108,33 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 2 edges, free tracks
      - 0 router
      - 761.5 (placed, own logic)
+   * - 09
+     - lane
+     - whole sign-off from a clean checkout
+     - +23.9
+     - 0
+     - +7.4 (FF)
+     - 0
+     - 0 router; drc passes
+     - 2,722 (placed, with SRAM)
+   * - 09
+     - crosstalk
+     - whole sign-off from a clean checkout
+     - +13.8
+     - 0
+     - +3.2 (FF)
+     - 1 edge, one track, free tracks
+     - 0 router; drc passes
+     - 5,763 (placed)
+   * - 09
+     - chautauqua
+     - whole sign-off from a clean checkout, flat timing
+     - +101.7 (own), +9.8 (flat)
+     - 0
+     - +13.7 (own), +13.7 (flat)
+     - 0
+     - 0 router; drc passes
+     - 718 (placed, own logic)
 
 Records:
 
@@ -121,3 +148,5 @@ Records:
 - ``06-routed-partitions.rst``: clock trees, routing and GDS of the partitions.
 - ``07-routed-top.rst``: the top on the routed partitions, and flat timing.
 - ``08-signoff.rst``: whole sign-off runs of every level.
+- ``09-closing-run.rst``: the base revision from a clean checkout, SIGNOFF PASS
+  at every level, and the notch corner's routing.

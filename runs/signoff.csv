@@ -1,32 +1,32 @@
 name,figure,value
 chautauqua,bench_cycles,9785
 chautauqua,bench_symbols_per_pair_per_cycle,1
-chautauqua,cell_area_um2,761.528
+chautauqua,cell_area_um2,717.963
 chautauqua,core_area_um2,53876
 chautauqua,die_area_um2,53876
 chautauqua,excepted_endpoints,0
 chautauqua,exceptions,2
-chautauqua,hold_slack_ns,0.015584
+chautauqua,hold_slack_ns,0.013658
 chautauqua,period_ns,0.941176
-chautauqua,power_mw,1.81666
-chautauqua,setup_slack_ns,0.06225
+chautauqua,power_mw,78.7598
+chautauqua,setup_slack_ns,0.101664
 chautauqua,synth_cells,1743
 chautauqua,timed_endpoints,3640
-chautauqua,wire_length_um,100240
+chautauqua,wire_length_um,97816
 crosstalk,bench_cycles,9785
 crosstalk,bench_symbols_per_pair_per_cycle,1
-crosstalk,cell_area_um2,5772.81
+crosstalk,cell_area_um2,5763.43
 crosstalk,core_area_um2,10462.6
 crosstalk,die_area_um2,10940.8
 crosstalk,excepted_endpoints,0
 crosstalk,exceptions,2
-crosstalk,hold_slack_ns,0.005952
+crosstalk,hold_slack_ns,0.003226
 crosstalk,period_ns,0.941176
-crosstalk,power_mw,15.0645
-crosstalk,setup_slack_ns,0.009082
+crosstalk,power_mw,14.6853
+crosstalk,setup_slack_ns,0.013787
 crosstalk,synth_cells,41076
 crosstalk,timed_endpoints,15122
-crosstalk,wire_length_um,227848
+crosstalk,wire_length_um,227294
 lane,bench_cycles,9785
 lane,bench_symbols_per_pair_per_cycle,1
 lane,cell_area_um2,2722.41

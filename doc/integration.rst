@@ -6,6 +6,11 @@ lane instances and the crosstalk partition inside. The chip sees only the top's
 ports (doc/interface.rst) and its L-shaped outline. These notes cover what the
 chip's integration needs beyond the interface.
 
+Two revisions are delivered. The base revision has no echo canceller. The
+final revision adds a 24-tap echo canceller to every lane, in the same
+outline and with the same pins. The two hard blocks differ only inside the
+four lane instances.
+
 Outline and neighbours
 ----------------------
 
@@ -33,14 +38,85 @@ Clocks and resets
 - Both resets are synchronous and active low. The chip must release each on
   its own clock. ``core_rst_n`` can be as short as one core cycle.
 
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Final revision
+   * - Lane
+     - no echo canceller, ``upstream_symbol`` unread, ``upstream_mode`` holds
+       adaptation
+     - 24-tap echo canceller on the pair's own upstream symbols, enabled by
+       ``upstream_mode``, which no longer holds adaptation
+   * - Lane registers
+     - ``CONTROL`` resets to 0x0000_8880, ``ECHO_ENABLE`` and ``ECHO_TAP``
+       read zero
+     - ``CONTROL`` resets to 0x0000_2880 (``echo_step`` 2), ``ECHO_ENABLE``
+       (0xFF_FFFF) and ``ECHO_TAP`` are read-write
+   * - Lane layout
+     - 18,681 cells, 57.8% placed
+     - 25,048 cells, 73.6% placed, laid out again in the same outline
+   * - Crosstalk partition, top's own logic
+     - as signed off
+     - the base revision's GDS and views, and the base top's routed database
+   * - Outline, pins, port budgets
+     - as listed below
+     - the same (checked by sign-off's frozen check)
+   * - Erasures
+     - as specified
+     - also the symbols around every change of ``upstream_mode`` (27 per
+       change on every pair)
+
+In the final revision every symbol presented while ``upstream_mode`` is high
+must be one that the transmitter sends, and the echo at the slicer must stay
+below about 0.8 lu rms unless the host loads starting echo taps.
+
+Port budgets inside the block
+-----------------------------
+
+The partitions are timed against budgets at their ports, which are the
+contract with the top's wiring and are the same in both revisions. Flat
+timing across all levels checks the real paths.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition port
+     - Outside delay
+     - Assumes of the top
+     - Measured at SS in the routed top
+   * - Lane ADC inputs
+     - 380 ps + 300 ps of top wiring
+     - pairs 1 and 3 follow the row channel
+     - 31 to 157 ps of wire (pair 3 the longest)
+   * - Lane upstream symbols
+     - 420 ps + 150 ps of top wiring
+     - the notch pins near their lane
+     - 36 to 230 ps: pair 2 enters at the inner corner and runs to u_lane2's
+       east face, 80 ps over the assumption; the final lane's own path takes
+       about 100 ps of its 371, and flat timing keeps +65.6 ps
+   * - Every port between partitions or to the top's logic
+     - 75% of the period
+     - 50% of the period for the wire between two port registers
+     - flat setup +9.8 ps (base), +9.9 ps (final)
+
 Layers and power
 ----------------
 
 - The partitions use M1 to M6 and bring their supply pins up on M6. The top
   uses M1 to M7 and joins the partitions with M7 straps. The chip grid lands
   on the top's M7 straps.
+- The supply pins are the top's M7 straps, 0.544 um wide on an 8.64 um pitch
+  (VDD and VSS 0.48 um apart), running north to south over the whole L.
 - Static drop inside the block is budgeted at 2% in each partition and 1% in
-  the top's own grid, out of the 3% per rail.
+  the top's own grid, out of the 3% per rail. Measured in the base revision
+  (run 09), the lane drops 0.65%, the crosstalk partition 0.14% and the top's
+  grid 0.39%, so the worst rail sums to 1.02%. The sign-off analysis feeds the
+  block over all its M7 pins, so the chip's own grid and bumps come on top.
 
 Scan
 ----
@@ -56,11 +132,15 @@ Shift runs at 100 MHz with ``scan_en`` high.
 Hand-off views
 --------------
 
-The hand-off views of each level are GDS, LEF, Liberty for the slow, typical
-and fast corners, the netlist, SPEF and the SDC of both modes. The flow builds
-them from the routed database. Until routing is complete, the Makefile builds
-only the placed DEFs, the partition abstracts (LEF and Liberty, from placed
-databases) and the netlists. The deskew SRAM is the ASAP7 platform's
+``make handoff`` writes ``build/handoff/base/`` and ``build/handoff/final/``,
+each with a folder per level (``lane``, ``crosstalk``, ``chautauqua``) and a
+``MANIFEST.txt`` that lists every file with its size and SHA-256. The
+crosstalk partition's files are the same in both.
+
+The views of each level are GDS, LEF, Liberty for the slow, typical and fast
+corners (each written in a session of its own, without the input driving
+cell), the netlist, SPEF and the SDC of both modes, all from the routed
+database. The deskew SRAM is the ASAP7 platform's
 ``fakeregfile_32x46``, which has a timing view and an abstract but no layout,
 so the GDS holds an empty cell in its place and every figure that rests on it
 (read timing, power, DRC inside the macro) is an estimate.

@@ -929,6 +929,61 @@ reads it.
 The FFE costs about 550 cells a tap, of which its share of the carry-save
 tree is the largest part.
 
+.. list-table:: Final lane, 22,291 cells and 3,277 um2 with the SRAM
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - Area (um2)
+     - Share
+   * - FFE, 20 taps
+     - 10,901
+     - 1,413
+     - 1,576
+     - 48.1%
+   * - Echo canceller (``u_echo``): 24 accumulators and updates, the 48-term
+       sum, the symbol and tag lines
+     - 5,432
+     - 644
+     - 760
+     - 23.2%
+   * - DFE taps 2 to 4, candidates, LMS, ``y`` delay
+     - 2,411
+     - 367
+     - 332
+     - 10.1%
+   * - DFE tap-1 loop
+     - 1,465
+     - 164
+     - 203
+     - 6.2%
+   * - Deskew FIFO
+     - 507
+     - 154
+     - 180
+     - 5.5%
+   * - Registers and their clock gates
+     - 799
+     - 154
+     - 130
+     - 4.0%
+   * - Error monitor
+     - 369
+     - 76
+     - 51
+     - 1.6%
+   * - Port registers and reset tree
+     - 407
+     - 79
+     - 46
+     - 1.4%
+
+The canceller adds 760 um2, 32% of the base lane, where the requirements
+expected 8%. Its 480 accumulator flops alone take about 140 um2. Removing the
+48-term sum would save about 222 um2 and the 24 updaters about 278 um2, and
+neither can go without changing the specified arithmetic.
+
 .. list-table:: Crosstalk partition, 41,076 cells and 5,201 um2
    :header-rows: 1
 

@@ -166,12 +166,15 @@ $(BUILD)/$(TOP)/$(TOP).png: $(BUILD)/$(TOP)/placed.def flow/picture.tcl
 # Committed with the README and the run records; `make pictures` writes them
 # again from the routed DEFs.
 .PHONY: pictures
-pictures: doc/$(TOP).png runs/lane.png runs/crosstalk.png
+pictures: doc/$(TOP).png runs/lane.png runs/crosstalk.png runs/lane-final.png
 
 doc/$(TOP).png: $(BUILD)/$(TOP)/final.def $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef) flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/views/$(part).lef),$@,0.45)
 
 runs/lane.png: $(BUILD)/lane/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,u_deskew.u_ram.u_macro)
+
+runs/lane-final.png: $(FINAL)/lane/final.def flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,u_deskew.u_ram.u_macro)
 
 runs/crosstalk.png: $(BUILD)/crosstalk/final.def flow/picture.tcl

@@ -2,10 +2,10 @@ BUILD ?= build
 
 include flow/flow.mk
 include tools/tools.mk
+include eco/final.mk
 include scripts/ci.mk
 include scripts/checks.mk
 -include flow/top_route.mk
-include eco/final.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
 

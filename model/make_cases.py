@@ -15,7 +15,7 @@ import top
 from channel import MARKER_CODES, Channel, ChannelSettings
 from chautauqua_model import (ACCESS_CYCLES, ACTION_CFG_RESET, ACTION_CONFIG,
                               ACTION_CONFIG_HELD, ACTION_CORE_RESET, ACTION_END, ACTION_READ,
-                              Chautauqua, Stimulus, crosstalk_address, lane_address)
+                              READ_GUARD, Chautauqua, Stimulus, crosstalk_address, lane_address)
 from top import CaseError
 from training import train
 
@@ -731,7 +731,14 @@ def case_upstream_mode(final=False):
 
 
 def case_tap_enable(final=False):
-    builder = CaseBuilder("tap_enable", 2500, base_settings(), 108, final=final)
+    if final:
+        # lane 0 shows no marker during the Booth digit sweep, so the framer must wait it out
+        tuning = Tuning(period=1024, missed_limit=15)
+        sweep = booth_sweep_layout(BOOTH_SWEEP_START, tuning.monitor_window)
+        lines = sweep[-1].resumes + BOOTH_SWEEP_TRAFFIC + TAIL
+        builder = CaseBuilder("tap_enable", lines, base_settings(), 108, tuning, final)
+    else:
+        builder = CaseBuilder("tap_enable", 2500, base_settings(), 108, final=final)
     builder.place_markers(400)
     builder.gap(range(PAIRS), 1000, 330)
     ffe = lane_address(1, lane.FFE_TAP + 5)
@@ -747,8 +754,81 @@ def case_tap_enable(final=False):
     builder.configure(1040, writes)
     builder.read(1700, 1, [ffe, last, lane_address(1, lane.FFE_ENABLE),
                            crosstalk_address(crosstalk.FILTER_ENABLE)] + cross)
+    if final:
+        sweep_booth_digits(builder, sweep)
     builder.finish(builder.lines - TAIL)
     return builder
+
+
+# BOOTH DIGIT SWEEP
+# Digit d of a coefficient's radix-4 encoding is bits 2d+1:2d-1 (bit -1 is zero). When bit i of
+# a coefficient is bit (i mod 3) of a pattern number, digits 1 to 5 take each of their eight
+# codes and digit 0 each of its four as the number runs from 0 to 7. Both zero codes (000 and
+# 111) are among them, so the +0X and -0X forms of every digit are exercised.
+BOOTH_PATTERNS = 8
+BOOTH_SWEEP_START = 1800
+BOOTH_SWEEP_TRAFFIC = 1300     # after the restore, up to a marker that lane 0 shows again
+
+
+@dataclass
+class SweepBlock:
+    gap: int           # first invalid word of pair 0
+    read: int          # MONITOR_SUM of the stretch before, or -1
+    writes: int        # action line of the block
+    resumes: int       # first valid word after the gap
+
+
+def booth_coefficient(pattern):
+    return sum(((pattern >> (bit % 3)) & 1) << bit for bit in range(12))
+
+
+def booth_sweep_writes(pattern):
+    return FFE_TAPS + (2 if pattern in (0, BOOTH_PATTERNS) else 0)
+
+
+def booth_sweep_layout(start, window):
+    """Gaps of pair 0 for the eight patterns and the restore, each followed by the words that
+    give lane 0 one monitor window of decided symbols."""
+    stretch = (1 << window) + FFE_TAPS // 2 - 1 + lane.DFE_TAPS
+    blocks = []
+    line = start
+    for pattern in range(BOOTH_PATTERNS + 1):
+        read = line + READ_GUARD + 8
+        writes = read + ACCESS_CYCLES + 8
+        resumes = writes + ACCESS_CYCLES * booth_sweep_writes(pattern) + 8
+        blocks.append(SweepBlock(line, read if pattern else -1, writes, resumes))
+        line = resumes + stretch
+    return blocks
+
+
+def sweep_booth_digits(builder, layout):
+    """Lane 0 holds its adaptation and runs one monitor window of traffic on each pattern, tap n
+    taking pattern (p + n) mod 8. The monitor sum of each window is read, and the lane then goes
+    back to its block 0 coefficients and adapts again."""
+    tuning = builder.tuning
+    steps = tuning.ffe_step << 4 | tuning.dfe_step << 8 | tuning.echo_step << 12
+    taps = [lane_address(0, lane.FFE_TAP + tap) for tap in range(FFE_TAPS)]
+
+    # the monitor limit is lifted so that the lane stays converged and its erasures follow
+    # the error threshold under any coefficients
+    for pattern, block in enumerate(layout):
+        builder.gap([0], block.gap, block.resumes - block.gap)
+        if block.read >= 0:
+            builder.read(block.read, 1 + pattern, [lane_address(0, lane.MONITOR_SUM)])
+        if pattern == 0:
+            writes = [(lane_address(0, lane.CONTROL), steps),
+                      (lane_address(0, lane.MONITOR_HIGH), 0xFFFFFF)]
+        elif pattern == BOOTH_PATTERNS:
+            writes = [(lane_address(0, lane.CONTROL), steps | int(tuning.adapt)),
+                      (lane_address(0, lane.MONITOR_HIGH), per_lane(tuning.monitor_high, 0))]
+        else:
+            writes = []
+        if pattern < BOOTH_PATTERNS:
+            writes += [(address, booth_coefficient((pattern + tap) % BOOTH_PATTERNS) << 8)
+                       for tap, address in enumerate(taps)]
+        else:
+            writes += [(address, builder.initial_tap(address)) for address in taps]
+        builder.configure(block.writes, writes)
 
 
 RESET_READS = [top.RESET_STATUS, top.MARKER_PERIOD, top.MISSED_LIMIT, top.LEADS,

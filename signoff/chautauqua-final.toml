@@ -58,7 +58,7 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 # POWER
 
 [power]
-workload = "test=echo_workload,revision=final,cases=build/final/tree/tests/cases"
+workload = "test=echo_workload,revision=final,cases=cases"
 
 
 # STRUCTURE

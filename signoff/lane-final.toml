@@ -90,9 +90,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
 
 # POWER
+# The bench's runs are named after their plusargs, with the case folder as the
+# command passes it.
 
 [power]
-workload = "test=echo_workload,revision=final,cases=build/final/tree/tests/cases"
+workload = "test=echo_workload,revision=final,cases=cases"
 
 # STRUCTURE
 

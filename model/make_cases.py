@@ -20,6 +20,9 @@ from top import CaseError
 from training import train
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+# The final revision's cases live in the patched copy of the tree, never over
+# the base revision's.
+FINAL_CASES = Path(__file__).resolve().parent.parent / "build" / "final" / "tree" / "tests" / "cases"
 FFE_TAPS = 20
 PAIRS = 4
 ALL_PAIRS = tuple(range(PAIRS))
@@ -1061,12 +1064,15 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write, all by default")
     parser.add_argument("--final", action="store_true",
                         help="write the final revision's cases, with the echo canceller")
-    parser.add_argument("--output", type=Path, default=CASES,
-                        help="folder that holds the case folders")
+    parser.add_argument("--output", type=Path,
+                        help="folder that holds the case folders (tests/cases, or the patched "
+                        "tree's with --final)")
     parser.add_argument("--robust", action="store_true",
                         help="also replay each case with extra invalid words where the bench "
                         "may add them, and with the upstream_mode writes moved")
     arguments = parser.parse_args()
+    if arguments.output is None:
+        arguments.output = FINAL_CASES if arguments.final else CASES
     functions = CASE_LIST + (ECHO_CASES if arguments.final else [])
     total = 0
     status = 0

@@ -279,7 +279,8 @@ class Results:
         return not self.only or any(part == group or part.startswith(group + "/") or group.startswith(part + "/") for part in self.only)
 
     def item(self, name, good, text):
-        if not self.wanted(name):
+        # An input that can't be read fails whatever --only selects.
+        if not self.wanted(name) and name not in ("def", "settings", "selection"):
             return
         if not good and name in self.pending:
             print(f"OPEN  {name}: {text} [open: {self.pending[name]}]")

@@ -47,7 +47,8 @@ routed-figures:
 routed-figures-final:
 	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-final $(BUILD)/signoff/lane-final $(BUILD)/signoff/crosstalk
 	python3 scripts/check_floorplan.py lane $(FINAL)/lane/final.def --netlist $(FINAL)/lane/synth.v --only slvt
-	python3 scripts/check_floorplan.py $(TOP) $(FINAL)/$(TOP)/final.def --lef $(FINAL)/lane/views/lane.lef --only slvt
+	python3 scripts/check_floorplan.py $(TOP) $(FINAL)/$(TOP)/final.def --lef $(FINAL)/lane/views/lane.lef \
+	  --lef $(BUILD)/crosstalk/views/crosstalk.lef --only slvt
 
 # RELEASE
 # The release bars at every level of both revisions, once both sign off

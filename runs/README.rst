@@ -135,6 +135,24 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0
      - 0 router; drc passes
      - 718 (placed, own logic)
+   * - 10
+     - lane, final revision
+     - whole sign-off (OPEN: placed-cell goal)
+     - +8.6
+     - 0
+     - +10.7 (FF)
+     - 1 edge, one track, free tracks
+     - 0 router; drc passes
+     - 3,630 (placed, with SRAM)
+   * - 10
+     - chautauqua, final revision
+     - whole sign-off, flat timing
+     - +83.5 (own), +9.9 (flat)
+     - 0
+     - +4.2 (own), +8.0 (flat)
+     - 0 (base top's routes)
+     - 0 router; drc passes
+     - 718 (placed, own logic, as the base)
 
 Records:
 
@@ -150,3 +168,5 @@ Records:
 - ``08-signoff.rst``: whole sign-off runs of every level.
 - ``09-closing-run.rst``: the base revision from a clean checkout, SIGNOFF PASS
   at every level, and the notch corner's routing.
+- ``10-final-revision.rst``: the final revision with the echo canceller, its
+  review, layout, ECO on the base top, own checks and sign-off runs.

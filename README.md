@@ -10,58 +10,103 @@ symbol per pair per cycle (about 17 Gb/s raw) for the decoder. It is built
 hierarchically in ASAP7 at 1.0625 GHz: four instances of the `lane`
 partition, one `crosstalk` partition and the `chautauqua` top.
 
-![Placed top](doc/chautauqua.png)
+![Routed top, run 09](doc/chautauqua.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
-ports and registers are in [doc/interface.rst](doc/interface.rst), and the
-plan review is in [doc/design_review.rst](doc/design_review.rst).
+ports and registers are in [doc/interface.rst](doc/interface.rst), the design
+reviews are in [doc/design_review.rst](doc/design_review.rst) and the notes for
+chip integration, with what differs between the revisions, are in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Two of the three levels sign off. Whole `signoff run`s of the routed lane and
-of the routed crosstalk partition give SIGNOFF PASS (run 08). The top's whole
-run passed 28 checks, levels, DRC and LVS among them, and failed
-one: the structure check found the AXI byte address bits 1:0 unread, which
-the specification ignores. The configuration now lists them with that reason,
-and a structure run passes. A third whole run of the top then passed every
-check but `levels`: an accidental rebuild had given the partitions new GDS
-files after their passing runs, so the partitions need their whole runs again
-before the top can pass (run 08). The top is not signed off yet. The final
-revision with the echo canceller is not built.
+Two revisions are built. The base revision has no echo canceller. The final
+revision adds a 24-tap echo canceller to every lane as an ECO
+(`eco/final.patch`, `eco/final.mk`): only the lane is laid out again, in the
+same outline and with the same pins, the crosstalk partition is the base
+revision's, and the top is the base top's routed database linked to the new
+lane.
+
+- **Base revision: signed off.** One `make signoff` from a clean checkout of
+  commit 1d3c694 gave SIGNOFF PASS at `lane`, `crosstalk` and `chautauqua`,
+  with every own check passing (run 09). A second clean run of commit e09224f
+  gave the same verdicts and figures (run 10).
+- **Final revision: not signed off.** The lane gives SIGNOFF OPEN: 28 checks
+  pass and one goal is open, its 25,048 placed cells against about 21,000.
+  Its starting utilization is 66.5% against 54% (own floorplan check). Both
+  stand in [signoff/pending](signoff/pending): the canceller as specified is
+  32% of the base lane, where the requirements expected 8% and sized the
+  outline for it (review case E1). The top gives SIGNOFF OPEN: 29 checks
+  pass, and `levels` is open only because the final lane's own run is OPEN.
+  Its own logic, pins and outline are the base top's (frozen check, 0
+  changes).
+- **Hand-off views** of both revisions (`make handoff`: GDS, LEF, Liberty at
+  three corners, netlist, SPEF, SDC and a manifest for every level) were
+  built from run 10's databases.
+- **Release 1.0 is not marked.** The release runs (`make release`) have not
+  been made, and the final lane's open goal would fail them.
+
+The final revision's whole runs come from a clean checkout of commit e09224f
+whose final part stopped on two configuration faults (the power workload's
+run name and a pending key); after fixing them in 0f09bd5 (which also adds the
+better tests for two mutant survivors), `make signoff-final` ran again in the
+same checkout on the same layouts, with nothing rebuilt (run 10). A single
+clean `make signoff` of both revisions at one commit has not been repeated
+since.
 
 RTL freeze: the RTL of commit 0bc8dbd is frozen. Every later change to `rtl/`
 names in its commit message the report, review or failing test that calls for
-it. The outline (specification, Floorplan) is a die-area goal at every level.
+it. The final revision's RTL lives only in `eco/final.patch`, which make
+applies to a copy of `rtl/`, `tb/` and `tests/`.
 
 Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
 RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
-1eadb2b, runs 06 and 07 on commit 56e350e, and run 08 on the layouts of
-commit e132bd3. The
-picture above is `make picture`'s drawing of run 03's placed top.
+1eadb2b, runs 06 and 07 on commit 56e350e, run 08 on the layouts of commit
+e132bd3, run 09 on commit 1d3c694 and run 10 on commits e09224f and 0f09bd5.
+The picture above is `make pictures`' drawing of run 09's routed top; the
+routed lanes and the crosstalk partition are beside the run records.
 
-| Target (specification) | Limit | Measured | Run |
-|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +9.1 ps, top's own paths +62.3 ps (routed, sign-off); flat across all levels +9.8 ps | 06, 07 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +6.0 ps, top +15.6 ps; flat +13.8 ps | 06, 07 |
-| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.27 ns or more, hold as in `func` | 06, 07 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, counted from the mean clock arrival | met at every level; port skew 5.2 ps (lane), 5.6 ps (crosstalk), 24.8 ps (top) | 06, 07 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (`FIGURE symbols_per_pair_per_cycle`, workload run) | 04, 08 |
-| DFE tap 1 in one cycle | one-cycle loop | `lane_dfe_loop`: decision, 16:1 select, wrap, slice; lane meets setup | 06 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 05 |
-| Lane utilization | 54% (final revision) | base 50.1% at the floorplan, final about 53.9% | 03 |
-| Crosstalk utilization | 50% | 49.7% at the floorplan | 03 |
-| Channels between partitions | <= 12 um | 10.8 um | 03 |
-| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and by sign-off's routing check | 06, 07 |
-| SLVT share | <= 35% of cells at every level | lane 15.1%, crosstalk 22.7%, top 8.4% (placed) | 06, 03 |
-| Static IR drop | 2% in each partition, 1% at the top | lane 0.65%, crosstalk 0.14%, top within its 1% (ir passes) | 08 |
-| Cells (estimate) | lane 19,400 base, crosstalk 20,000, top 9,000 | lane 18,681, crosstalk 44,162 placed; top 6,667 of its own | 06, 07 |
-| Coverage | 90% of lines and branches | 100% of lines, 96 to 99.3% of branches | 04, 08 |
-| Sign-off | SIGNOFF PASS at every level | lane PASS, crosstalk PASS; top 28 passed and 1 failed (`levels`, after a rebuild of the partitions' GDS) | 08 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26, crosstalk 26, top 29 of 30; control 19, 20, 17 of 20 | 04 |
-| Equivalence | final netlist equal to the RTL | proved at every level at sign-off | 08 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | 05 |
-| Reset | no control output unknown after reset | none at any level | 05 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (DRC on the command's sample of windows) | 08 |
+| Target (specification) | Limit | Base revision | Final revision | Run |
+|---|---|---|---|---|
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +8.6 ps, top's own +83.5 ps; flat +9.9 ps | 09, 10 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +10.7 ps, top's own +4.2 ps; flat +8.0 ps | 09, 10 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | the same | 09, 10 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 4.5 ps | 09, 10 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 09, 10 |
+| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +415.4 ps | 09, 10 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 09, 10 |
+| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | **66.5%** (pending, E1); 76.2% placed | 10 |
+| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 09 |
+| Channels between partitions | <= 12 um | 10.8 um | the same | 09 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | 09, 10 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 19.7% | 09, 10 |
+| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.39%; worst rail sum 1.02% | 09, 10 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane **25,048** (pending, E1) | 09, 10 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane one edge one track over | 09, 10 |
+| Coverage | 90% of lines and branches | 100% of lines, 96 to 99.3% of branches | lane 100% / 96.9% | 09, 10 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18; the 5 survivors shown equivalent | 09, 10 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | 09, 10 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same | 09, 10 |
+| Reset | no control output unknown after reset | none at any level | none | 09, 10 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top frozen | 10 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | lane passes | 09, 10 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | lane OPEN (goal), top OPEN (`levels`, from the lane) | 09, 10 |
+
+Open items, and what was noticed and left alone:
+
+- The final lane's size (E1): listed in the pending list with its figures.
+- The crosstalk partition's hold margin fell from +6.0 to +3.2 ps and the
+  top's own from +15.6 to +13.7 ps when the corner fix moved the crosstalk
+  register pins, while their setup margins grew by 4.7 and 39 ps. Tries to
+  move the margin back cost more setup than they gained (run 09).
+- The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
+  budget assumes; flat timing keeps +65.6 ps on that path (E9,
+  doc/integration.rst).
+- Mutant survivors of the base revision are listed in runs 04 and 09; the
+  final revision's two testable survivors got better tests (run 10).
+- The SRAM has a typical-only timing view and no layout, so figures that rest
+  on it are estimates.
+- The sign-off DRC samples windows (36 of 64 in a lane).
 
 ## Building and testing
 
@@ -73,11 +118,16 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 17 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
-| `make all` | synthesis, floorplan and placement of every level, placed DEFs and the layout picture |
-| `make signoff` | every level to GDS and hand-off views, the own checks, flat timing, and a whole sign-off run of each level, partitions first |
-| `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`) |
-| `make checks` | the project's own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound |
-| `python3 model/make_cases.py` | writes the test vectors in `tests/cases/` from the reference model |
+| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
+| `make signoff` | both revisions: every level to GDS and views, the own checks, flat timing, the loop timing, a whole sign-off run of each level (partitions first), and the summed drop and SLVT shares; `SIGNOFF_FLAGS=--record` records the runs' figures |
+| `make signoff-base`, `make signoff-final` | one revision of the above |
+| `make final` | the final revision: the patched tree, the final lane, and the top linked to it with its views and flat timing |
+| `make checks`, `make final-checks` | the own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound, floorplan and scan targets |
+| `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final`, each with a `MANIFEST.txt` |
+| `make release` | `signoff run --release` at every level of both revisions |
+| `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |
+| `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`, and `cts-`, `route-`, `gds-`, `views-` for a partition) |
+| `make loop-timing`, `make cell-breakdown`, `make pictures` | the DFE loop's slack, the cells by unit, the routed pictures |
+| `python3 model/make_cases.py [--final]` | writes the base cases in `tests/cases/`, or with `--final` the final revision's in the patched tree (`build/final/tree`), from the reference model |
 
 A stage is redone only when the content of its inputs changes.

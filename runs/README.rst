@@ -170,3 +170,4 @@ Records:
   at every level, and the notch corner's routing.
 - ``10-final-revision.rst``: the final revision with the echo canceller, its
   review, layout, ECO on the base top, own checks and sign-off runs.
+- ``11-release-runs.rst``: release runs of the partitions.

@@ -43,8 +43,10 @@ lane.
 - **Hand-off views** of both revisions (`make handoff`: GDS, LEF, Liberty at
   three corners, netlist, SPEF, SDC and a manifest for every level) were
   built from run 10's databases.
-- **Release 1.0 is not marked.** The release runs (`make release`) have not
-  been made, and the final lane's open goal would fail them.
+- **Release 1.0 is not marked.** Release runs (`signoff run --release`) of
+  the base lane and of the crosstalk partition give SIGNOFF PASS (run 11).
+  The final lane's open goal fails the release bars, and the two tops have no
+  release run yet.
 
 The final revision's whole runs come from a clean checkout of commit e09224f
 whose final part stopped on two configuration faults (the power workload's
@@ -62,7 +64,8 @@ applies to a copy of `rtl/`, `tb/` and `tests/`.
 Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
 RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
 1eadb2b, runs 06 and 07 on commit 56e350e, run 08 on the layouts of commit
-e132bd3, run 09 on commit 1d3c694 and run 10 on commits e09224f and 0f09bd5.
+e132bd3, run 09 on commit 1d3c694, and runs 10 and 11 on commits e09224f and
+0f09bd5.
 The picture above is `make pictures`' drawing of run 09's routed top; the
 routed lanes and the crosstalk partition are beside the run records.
 

@@ -51,7 +51,14 @@ routed-figures-final:
 	  --lef $(BUILD)/crosstalk/views/crosstalk.lef --only slvt
 
 # RELEASE
-# The release bars at every level of both revisions, once both sign off
+# The release bars at every level of both revisions, each run in its own
+# folder. Every level runs even when an earlier one fails, and the target
+# fails if any did.
+RELEASE_CONFIGS = lane crosstalk $(TOP) lane-final $(TOP)-final
+
 release:
-	$(foreach config,lane crosstalk $(TOP) lane-final $(TOP)-final,signoff run signoff/$(config).toml --release \
-	  --out $(BUILD)/release/$(config) &&) true
+	@failed=""; \
+	for config in $(RELEASE_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release bars failed at:$$failed"; exit 1; fi

@@ -237,10 +237,13 @@ register addresses, the ports and ``crosstalk_freeze`` held up.
      - The RTL takes the leanest structure the arithmetic allows: two signed
        digits per product (no 3h adder), only the 15 bits of the reduction
        that the estimate keeps, and one shared generator of the four LMS
-       deltas. The outline is fixed, so the final lane's starting utilization
-       is measured and, where it misses 54%, stands in the pending list with
-       this cause.
-     - final lane run (utilization, placed cells)
+       deltas. With the base lane's 20 FFE taps that still gave 22,291 cells,
+       66.5% at the start and 25,048 placed (run 10), and synthesis aimed at
+       area returned the same netlist. The final lane therefore has 12 FFE
+       taps, the low end of the range that the requirements accept, which
+       frees about 4,000 cells and 570 um2. The base revision keeps 20.
+     - final lane run (utilization, placed cells), run 12; the final cases'
+       slicer error with 12 taps
    * - E2
      - At the reset step of 8, ``r * 2^p`` is at most 96, so every positive
        regressor gives no update and every negative one gives -1. The error's

@@ -48,18 +48,19 @@ Revisions
      - Base revision
      - Final revision
    * - Lane
-     - no echo canceller, ``upstream_symbol`` unread, ``upstream_mode`` holds
-       adaptation
-     - 24-tap echo canceller on the pair's own upstream symbols, enabled by
-       ``upstream_mode``, which no longer holds adaptation
+     - 20 FFE taps, no echo canceller, ``upstream_symbol`` unread,
+       ``upstream_mode`` holds adaptation
+     - 12 FFE taps, 24-tap echo canceller on the pair's own upstream symbols,
+       enabled by ``upstream_mode``, which no longer holds adaptation
    * - Lane registers
-     - ``CONTROL`` resets to 0x0000_8880, ``ECHO_ENABLE`` and ``ECHO_TAP``
-       read zero
-     - ``CONTROL`` resets to 0x0000_2880 (``echo_step`` 2), ``ECHO_ENABLE``
-       (0xFF_FFFF) and ``ECHO_TAP`` are read-write
+     - ``CONTROL`` resets to 0x0000_8880, ``FFE_LENGTH`` reads 20,
+       ``ECHO_ENABLE`` and ``ECHO_TAP`` read zero
+     - ``CONTROL`` resets to 0x0000_2880 (``echo_step`` 2), ``FFE_LENGTH``
+       reads 12, so ``FFE_ENABLE`` bits 19:12 and ``FFE_TAP[12..19]`` read
+       zero; ``ECHO_ENABLE`` (0xFF_FFFF) and ``ECHO_TAP`` are read-write
    * - Lane layout
      - 18,681 cells, 57.8% placed
-     - 25,048 cells, 73.6% placed, laid out again in the same outline
+     - 20,489 cells, laid out again in the same outline
    * - Crosstalk partition, top's own logic
      - as signed off
      - the base revision's GDS and views, and the base top's routed database

@@ -174,6 +174,12 @@ FFE
 The window of symbol ``k`` spans words ``k-N/2+1`` to ``k``. Its valid flag
 ``fv[k]`` is the AND of those words' valid bits.
 
+The base revision's lanes have 20 taps. The final revision's have 12, which
+pays for the echo canceller in the same outline (see the area section). On the
+channels of the test cases the slicer error without echo rises from 0.13 to
+0.14 lu rms with 12 taps, and no case decodes more symbols wrongly than with
+20 (``model/make_cases.py`` prints both figures for every case it writes).
+
 Each product is a radix-4 Booth multiplier whose encoded operand is the
 coefficient, because the coefficients change slowly ("A Low Power 128-Tap
 Digital Adaptive Equalizer for Broadband Modems", Figure 4). The zero digits
@@ -859,8 +865,8 @@ Every channel between partitions is 10.8 um, under the specification's 12 um.
 The base lane starts at 50%. The final lane was to start at about 54%, from
 the requirements' estimate of 8% more logic. The review of the final revision
 (E1 in doc/design_review.rst) counts the specified canceller at 500 to 880 um2
-of cells against the 189 um2 that the 8% allows, so the final lane starts
-higher in the same outline. Lanes 0 and 1
+of cells against the 189 um2 that the 8% allows. The final lane therefore
+has 12 FFE taps in place of 20 and starts at 54.9%. Lanes 0 and 1
 stand in N orientation and lanes 2 and 3 in FS, so every lane's crosstalk face
 meets the row channel. The crosstalk partition's ports face each lane.
 

@@ -103,11 +103,5 @@ final-checks: final-lane check-scan-crosstalk $(BUILD)/$(TOP)/placed.def
 	python3 scripts/adaptation_bound.py --lane $(FINAL)/lane/synth.v --crosstalk $(BUILD)/crosstalk/synth.v \
 	  --top $(BUILD)/$(TOP)/synth.v --lef $(LAYOUT_LEFS)
 
-# The final lane's starting utilization misses its target (it stands in the
-# pending list), so that item alone may fail while the list names it.
-FLOORPLAN_GROUPS = layers,keepout,macros,pins,slvt,scan
 check-floorplan-final-lane: $(BUILD)/lane/placed.def FORCE
-	python3 scripts/check_floorplan.py lane $< --netlist $(BUILD)/lane/synth.v --revision final \
-	  --only $(FLOORPLAN_GROUPS)
-	python3 scripts/check_floorplan.py lane $< --netlist $(BUILD)/lane/synth.v --revision final \
-	  --only utilization || grep -q '^final_lane_starting_utilization ' signoff/pending
+	python3 scripts/check_floorplan.py lane $< --netlist $(BUILD)/lane/synth.v --revision final

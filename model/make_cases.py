@@ -23,7 +23,10 @@ CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 # The final revision's cases live in the patched copy of the tree, never over
 # the base revision's.
 FINAL_CASES = Path(__file__).resolve().parent.parent / "build" / "final" / "tree" / "tests" / "cases"
-FFE_TAPS = 20
+# The final lane pays for its echo canceller with a shorter FFE.
+BASE_FFE_TAPS = 20
+FINAL_FFE_TAPS = 12
+FFE_TAPS = BASE_FFE_TAPS
 PAIRS = 4
 ALL_PAIRS = tuple(range(PAIRS))
 LEAD_IN = 64
@@ -35,6 +38,13 @@ BLOCK_END = (0xFFF, 0xFFFFFFFF)
 # later. The FFE windows stay invalid for FFE_TAPS / 2 - 1 words after a gap.
 MODE_LANDING = 64
 MODE_SETTLE = lane.ECHO_TAPS - 1 - (FFE_TAPS // 2 - 1)
+
+
+def set_revision(final):
+    """FFE length and mode settling time of the revision that is written."""
+    global FFE_TAPS, MODE_SETTLE
+    FFE_TAPS = FINAL_FFE_TAPS if final else BASE_FFE_TAPS
+    MODE_SETTLE = lane.ECHO_TAPS - 1 - (FFE_TAPS // 2 - 1)
 END_CODES = {0xFFFFFF: "new search", 0xFFFFFE: "cut short", 0xFFFFFD: "end of stimulus"}
 ECHO_GAIN = 0.145
 
@@ -640,6 +650,12 @@ def case_marker_loss(final=False):
 
     # ignored while aligned
     builder.false_marker(1, builder.marker_word(6, 1) + 250)
+
+    # One invalid word under the last symbol of lane 1's last marker erases that symbol, which
+    # still slices as code 15, so the framer must count a miss there. The base revision's case
+    # is kept as it was.
+    if final:
+        builder.gap([1], builder.marker_word(7, 1), 1)
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -723,12 +739,12 @@ def case_upstream_mode(final=False):
     # The lane and crosstalk taps go on adapting in upstream mode. The echo taps are held at
     # zero, so the estimate stays zero and only the mixed windows inside the gaps are erased.
     builder.echo_reads = True
-    builder.set_mode(1040, 1)
+    builder.set_mode(1036, 1)
     builder.read(1300, 1, [top.CONTROL, lane_address(0, lane.CONTROL),
                            lane_address(1, lane.ECHO_ENABLE), lane_address(2, lane.ECHO_TAP),
                            lane_address(3, lane.ECHO_TAP + 23)])
     builder.gap(range(PAIRS), 1700, 120)
-    builder.set_mode(1740, 0)
+    builder.set_mode(1736, 0)
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -932,7 +948,7 @@ def case_echo_toggle(final=True):
 
 
 def case_echo_host(final=True):
-    builder = CaseBuilder("echo_host", 2800, echo_settings(), 123,
+    builder = CaseBuilder("echo_host", 3100, echo_settings(), 123,
                           Tuning(echo_step=2, starting_echo=(0, 2)), final, strict=True)
     builder.place_markers(1300)
     builder.echo_reads = True
@@ -967,6 +983,49 @@ def case_echo_host(final=True):
 
     builder.read(1500, 2, [lane_address(1, lane.ECHO_TAP + tap) for tap in held[1]]
                  + [rewritten] + [address for address, _ in enables])
+
+    # LMS INTO SATURATION
+    # Pairs 0 and 2 send a constant upstream symbol from the gap on, so every echo tap of
+    # their lanes has the regressor +3 and only the sum of the coefficients counts. One tap
+    # near full scale is then balanced by a held tap near the other end, and the pair is
+    # written 32 coefficient steps off the lane's own sum. The one enabled tap takes every
+    # update in the same direction and stays in saturation: lane 0 upwards, lane 2 downwards.
+    # Pair 1 sends one data symbol for a while, so its ADC samples are nearly constant and FFE
+    # taps 6 and 7 of lane 1 form such a pair too. That pair spoils the equalization of any
+    # other data, so lane 1 takes its own taps back in a second gap, after the saturated tap is
+    # read and before the next marker.
+    # The symbols in the gap depend on the cycles at which the writes land, so a restart keeps
+    # them out of the decoder stream.
+    builder.restart(1936)
+    builder.gap(range(PAIRS), 2040, 360)
+    builder.upstream[(0, 2), 2040:] = 3
+    builder.data[1, builder.transmit(0, 1990) : builder.transmit(0, 2600)] = 12
+    writes = []
+    for pair, push in ((0, -32), (2, 32)):
+        fit = [value >> 8 for value in builder.echo_taps(pair)]
+        # the two taps whose fitted sum leaves the balancing tap the most room
+        moving, balance = sorted(range(lane.ECHO_TAPS), key=lambda tap: fit[tap],
+                                 reverse=push < 0)[:2]
+        start = 0x7FF80 if push < 0 else -0x7FF80
+        balanced = fit[moving] + fit[balance] + push - (start >> 8)
+        if not -2048 <= balanced <= 2047:
+            raise CaseError(f"lane {pair}: balancing tap {balanced} out of range")
+        writes += [(lane_address(pair, lane.ECHO_ENABLE), 1 << moving),
+                   (lane_address(pair, lane.ECHO_TAP + moving), start),
+                   (lane_address(pair, lane.ECHO_TAP + balance), balanced << 8)]
+    ffe = [lane_address(1, lane.FFE_TAP + tap) for tap in (6, 7)]
+    fit = [builder.initial_tap(address) for address in ffe]
+    writes += [(lane_address(1, lane.FFE_ENABLE), 1 << 6),
+               (ffe[0], 0x7FF80),
+               (ffe[1], ((sum(fit) >> 8) - 32 - 0x7FF) << 8)]
+
+    # The lane applies an adaptation enable when it writes an update, 24 edges after the
+    # word, so the block waits until the updates of the last words before the gap are written.
+    builder.configure(2080, writes)
+    builder.gap(range(PAIRS), 2600, 200)
+    builder.read(2665, 3, ffe[:1])
+    builder.configure(2698, [(ffe[0], fit[0]), (ffe[1], fit[1]),
+                             (lane_address(1, lane.FFE_ENABLE), (1 << FFE_TAPS) - 1)])
     builder.finish(builder.lines - TAIL)
     return builder
 
@@ -1071,6 +1130,7 @@ def main():
                         help="also replay each case with extra invalid words where the bench "
                         "may add them, and with the upstream_mode writes moved")
     arguments = parser.parse_args()
+    set_revision(arguments.final)
     if arguments.output is None:
         arguments.output = FINAL_CASES if arguments.final else CASES
     functions = CASE_LIST + (ECHO_CASES if arguments.final else [])

@@ -4,8 +4,8 @@ include $(FLOW_DIR)/common.mk
 
 # FLOORPLAN
 # The outline was sized for the final revision at 8% above the base lane and
-# 54%, so the base lane starts near 50%. The final lane came out 32% above the
-# base and starts near 67% in the same outline.
+# 54%, so the base lane starts near 50%. The canceller came out at 32% of the
+# base lane, so the final lane has 12 FFE taps and starts near 55%.
 export DIE_AREA  = 0 0 72.360 72.360
 export CORE_AREA = 1.080 1.080 71.280 71.280
 export MAX_ROUTING_LAYER   = M6

@@ -153,6 +153,15 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0 (base top's routes)
      - 0 router; drc passes
      - 718 (placed, own logic, as the base)
+   * - 12
+     - lane, final revision, 12 FFE taps
+     - GDS, partial sign-off
+     - +11.5
+     - 0
+     - +12.3 (FF)
+     - 12 edges, free tracks
+     - 0 router
+     - 3,000 (placed, with SRAM)
 
 Records:
 
@@ -171,3 +180,5 @@ Records:
 - ``10-final-revision.rst``: the final revision with the echo canceller, its
   review, layout, ECO on the base top, own checks and sign-off runs.
 - ``11-release-runs.rst``: release runs of the partitions.
+- ``12-final-lane-size.rst``: three attempts at the final lane's size, the
+  final lane with 12 FFE taps, and better tests for the final revision.

@@ -60,7 +60,7 @@ Revisions
        zero; ``ECHO_ENABLE`` (0xFF_FFFF) and ``ECHO_TAP`` are read-write
    * - Lane layout
      - 18,681 cells, 57.8% placed
-     - 20,489 cells, laid out again in the same outline
+     - 20,488 cells, 63.4% placed, laid out again in the same outline
    * - Crosstalk partition, top's own logic
      - as signed off
      - the base revision's GDS and views, and the base top's routed database
@@ -98,12 +98,14 @@ timing across all levels checks the real paths.
      - 420 ps + 150 ps of top wiring
      - the notch pins near their lane
      - 36 to 230 ps: pair 2 enters at the inner corner and runs to u_lane2's
-       east face, 80 ps over the assumption; the final lane's own path takes
-       about 100 ps of its 371, and flat timing keeps +65.6 ps
+       east face, 80 ps over the assumption; flat timing keeps +65.6 ps in the
+       base revision and +5.6 ps in the final one, whose lane takes most of
+       its 371 ps from the pin to the port register
    * - Every port between partitions or to the top's logic
      - 75% of the period
      - 50% of the period for the wire between two port registers
-     - flat setup +9.8 ps (base), +9.9 ps (final)
+     - flat setup +9.8 ps (base); in the final revision the worst flat path
+       is the upstream one above
 
 Layers and power
 ----------------
@@ -116,7 +118,8 @@ Layers and power
 - Static drop inside the block is budgeted at 2% in each partition and 1% in
   the top's own grid, out of the 3% per rail. Measured in the base revision
   (run 09), the lane drops 0.65%, the crosstalk partition 0.14% and the top's
-  grid 0.39%, so the worst rail sums to 1.02%. The sign-off analysis feeds the
+  grid 0.39%, so the worst rail sums to 1.02%. In the final revision (run 13)
+  the lane drops 0.65% and the top's grid 0.36%, 0.99% in all. The sign-off analysis feeds the
   block over all its M7 pins, so the chip's own grid and bumps come on top.
 
 Scan

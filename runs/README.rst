@@ -162,6 +162,33 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 12 edges, free tracks
      - 0 router
      - 3,000 (placed, with SRAM)
+   * - 13
+     - lane, crosstalk, chautauqua
+     - whole sign-off of both revisions from one clean checkout
+     - +23.9, +13.8, +101.7 (own)
+     - 0
+     - +7.4, +3.2, +13.7 (own)
+     - as run 09
+     - 0 router; drc passes
+     - as run 09
+   * - 13
+     - lane, final revision
+     - whole sign-off of both revisions from one clean checkout
+     - +11.5
+     - 0
+     - +12.3 (FF)
+     - 12 edges, free tracks
+     - 0 router; drc passes
+     - 3,000 (placed, with SRAM)
+   * - 13
+     - chautauqua, final revision
+     - whole sign-off, flat timing
+     - +14.1 (own), +5.6 (flat)
+     - 0
+     - +13.7 (own), +13.7 (flat)
+     - 0 (base top's routes)
+     - 0 router; drc passes
+     - 718 (placed, own logic, as the base)
 
 Records:
 
@@ -182,3 +209,5 @@ Records:
 - ``11-release-runs.rst``: release runs of the partitions.
 - ``12-final-lane-size.rst``: three attempts at the final lane's size, the
   final lane with 12 FFE taps, and better tests for the final revision.
+- ``13-both-revisions.rst``: both revisions from one clean ``make signoff``,
+  SIGNOFF PASS at every level of each.

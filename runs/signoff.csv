@@ -13,17 +13,17 @@ chautauqua,setup_slack_ns,0.101664
 chautauqua,synth_cells,1743
 chautauqua,timed_endpoints,3640
 chautauqua,wire_length_um,97816
-chautauqua-final,bench_cycles,12163
+chautauqua-final,bench_cycles,11323
 chautauqua-final,bench_symbols_per_pair_per_cycle,1
 chautauqua-final,cell_area_um2,717.963
 chautauqua-final,core_area_um2,53876
 chautauqua-final,die_area_um2,53876
 chautauqua-final,excepted_endpoints,0
 chautauqua-final,exceptions,2
-chautauqua-final,hold_slack_ns,0.004167
+chautauqua-final,hold_slack_ns,0.013658
 chautauqua-final,period_ns,0.941176
-chautauqua-final,power_mw,78.4671
-chautauqua-final,setup_slack_ns,0.083455
+chautauqua-final,power_mw,73.9917
+chautauqua-final,setup_slack_ns,0.014051
 chautauqua-final,synth_cells,1743
 chautauqua-final,timed_endpoints,3656
 chautauqua-final,wire_length_um,97816
@@ -55,17 +55,17 @@ lane,setup_slack_ns,0.023945
 lane,synth_cells,16740
 lane,timed_endpoints,9470
 lane,wire_length_um,91680.2
-lane-final,bench_cycles,12163
+lane-final,bench_cycles,11323
 lane-final,bench_symbols_per_pair_per_cycle,1
-lane-final,cell_area_um2,3629.72
+lane-final,cell_area_um2,3000.27
 lane-final,core_area_um2,4928.04
 lane-final,die_area_um2,5235.97
 lane-final,excepted_endpoints,0
 lane-final,exceptions,2
-lane-final,hold_slack_ns,0.010712
+lane-final,hold_slack_ns,0.0123
 lane-final,period_ns,0.941176
-lane-final,power_mw,15.5624
-lane-final,setup_slack_ns,0.008648
-lane-final,synth_cells,22290
-lane-final,timed_endpoints,12154
-lane-final,wire_length_um,129558
+lane-final,power_mw,14.4419
+lane-final,setup_slack_ns,0.01146
+lane-final,synth_cells,18247
+lane-final,timed_endpoints,10720
+lane-final,wire_length_um,102439

@@ -20,41 +20,32 @@ chip integration, with what differs between the revisions, are in
 
 ## Status
 
-Two revisions are built. The base revision has no echo canceller. The final
-revision adds a 24-tap echo canceller to every lane as an ECO
-(`eco/final.patch`, `eco/final.mk`): only the lane is laid out again, in the
-same outline and with the same pins, the crosstalk partition is the base
-revision's, and the top is the base top's routed database linked to the new
-lane.
+Two revisions are built. The base revision has no echo canceller and 20 FFE
+taps. The final revision adds a 24-tap echo canceller to every lane as an ECO
+(`eco/final.patch`, `eco/final.mk`) and has 12 FFE taps, the low end of the
+range that the requirements accept, to pay for it: only the lane is laid out
+again, in the same outline and with the same pins, the crosstalk partition is
+the base revision's, and the top is the base top's routed database linked to
+the new lane.
 
-- **Base revision: signed off.** One `make signoff` from a clean checkout of
-  commit 1d3c694 gave SIGNOFF PASS at `lane`, `crosstalk` and `chautauqua`,
-  with every own check passing (run 09). A second clean run of commit e09224f
-  gave the same verdicts and figures (run 10).
-- **Final revision: not signed off.** The lane gives SIGNOFF OPEN: 28 checks
-  pass and one goal is open, its 25,048 placed cells against about 21,000.
-  Its starting utilization is 66.5% against 54% (own floorplan check). Both
-  stand in [signoff/pending](signoff/pending): the canceller as specified is
-  32% of the base lane, where the requirements expected 8% and sized the
-  outline for it (review case E1). The top gives SIGNOFF OPEN: 29 checks
-  pass, and `levels` is open only because the final lane's own run is OPEN.
-  Its own logic, pins and outline are the base top's (frozen check, 0
-  changes).
+- **Both revisions are signed off.** One `make signoff SIGNOFF_FLAGS=--record`
+  from a clean checkout of commit 97c26c6 (empty build folder, limits copied
+  afresh) built both revisions, ran the own checks and gave SIGNOFF PASS at
+  `lane`, `crosstalk`, `chautauqua`, `lane-final` and `chautauqua-final`
+  (run 13). The base revision's layouts are identical, DEF for DEF, to those
+  of runs 09 and 10.
 - **Hand-off views** of both revisions (`make handoff`: GDS, LEF, Liberty at
   three corners, netlist, SPEF, SDC and a manifest for every level) were
-  built from run 10's databases.
-- **Release 1.0 is not marked.** Release runs (`signoff run --release`) of
-  the base lane and of the crosstalk partition give SIGNOFF PASS (run 11).
-  The final lane's open goal fails the release bars, and the two tops have no
-  release run yet.
+  built from run 13's databases.
+- **Release 1.0 is not marked yet.** Release runs (`signoff run --release`) of
+  the base levels give SIGNOFF PASS (run 14); those of the final levels are
+  still to be recorded.
 
-The final revision's whole runs come from a clean checkout of commit e09224f
-whose final part stopped on two configuration faults (the power workload's
-run name and a pending key); after fixing them in 0f09bd5 (which also adds the
-better tests for two mutant survivors), `make signoff-final` ran again in the
-same checkout on the same layouts, with nothing rebuilt (run 10). A single
-clean `make signoff` of both revisions at one commit has not been repeated
-since.
+The final lane reached its targets at the third of three attempts (run 12):
+the leanest arithmetic left it at 25,048 placed cells and 66.5% at the start
+with 20 FFE taps, synthesis for area returned the same netlist, and 12 FFE
+taps give 20,488 cells and 54.9%. On the test cases' channels the slicer error
+without echo rises from 0.13 to 0.14 lu rms with 12 taps (review case E1).
 
 RTL freeze: the RTL of commit 0bc8dbd is frozen. Every later change to `rtl/`
 names in its commit message the report, review or failing test that calls for
@@ -64,49 +55,65 @@ applies to a copy of `rtl/`, `tb/` and `tests/`.
 Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
 RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
 1eadb2b, runs 06 and 07 on commit 56e350e, run 08 on the layouts of commit
-e132bd3, run 09 on commit 1d3c694, and runs 10 and 11 on commits e09224f and
-0f09bd5.
-The picture above is `make pictures`' drawing of run 09's routed top; the
-routed lanes and the crosstalk partition are beside the run records.
+e132bd3, run 09 on commit 1d3c694, runs 10 and 11 on commits e09224f and
+0f09bd5, and runs 12 and 13 on commit 97c26c6. Run 14's release runs are
+described there with their commits.
+The picture above is `make pictures`' drawing of the routed base top (run 09,
+identical in run 13); the routed lanes and the crosstalk partition are beside
+the run records.
 
 | Target (specification) | Limit | Base revision | Final revision | Run |
 |---|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +8.6 ps, top's own +83.5 ps; flat +9.9 ps | 09, 10 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +10.7 ps, top's own +4.2 ps; flat +8.0 ps | 09, 10 |
-| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | the same | 09, 10 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 4.5 ps | 09, 10 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 09, 10 |
-| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +415.4 ps | 09, 10 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 09, 10 |
-| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | **66.5%** (pending, E1); 76.2% placed | 10 |
-| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 09 |
-| Channels between partitions | <= 12 um | 10.8 um | the same | 09 |
-| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | 09, 10 |
-| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 19.7% | 09, 10 |
-| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.39%; worst rail sum 1.02% | 09, 10 |
-| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane **25,048** (pending, E1) | 09, 10 |
-| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane one edge one track over | 09, 10 |
-| Coverage | 90% of lines and branches | 100% of lines, 96 to 99.3% of branches | lane 100% / 96.9% | 09, 10 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18; the 5 survivors shown equivalent | 09, 10 |
-| Equivalence | final netlist equal to the RTL | proved at every level | proved | 09, 10 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same | 09, 10 |
-| Reset | no control output unknown after reset | none at any level | none | 09, 10 |
-| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top frozen | 10 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | lane passes | 09, 10 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | lane OPEN (goal), top OPEN (`levels`, from the lane) | 09, 10 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | 13 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | 13 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | 13 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | 13 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 13 |
+| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | 13 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 13 |
+| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 12, 13 |
+| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 13 |
+| Channels between partitions | <= 12 um | 10.8 um | the same | 13 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | 13 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | 13 |
+| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | 13 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | 13 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | 12, 13 |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | 13 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 28/18; survivors shown equivalent, one untested (run 13) | 12, 13 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | 13 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 13 |
+| Reset | no control output unknown after reset | none at any level | none | 13 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | 13 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | 13 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | 13 |
 
 Open items, and what was noticed and left alone:
 
-- The final lane's size (E1): listed in the pending list with its figures.
+- The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
+  budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
+  path with run 10's final lane; with the 12-tap lane it is the worst flat
+  setup path of the final revision, at +5.6 ps.
+- At the final top, a mutant of the saturation constant in one of the 96
+  echo-tap instances survives: the final cases saturate one echo tap of lane 0
+  and one of lane 2, which kill it there, and no case saturates every tap
+  (run 13).
+- For more margin on the upstream path we would place the final lane's
+  upstream port registers next to their pins, which its budget does not
+  require; the budgets stay those of the base lane.
 - The crosstalk partition's hold margin fell from +6.0 to +3.2 ps and the
   top's own from +15.6 to +13.7 ps when the corner fix moved the crosstalk
   register pins, while their setup margins grew by 4.7 and 39 ps. Tries to
   move the margin back cost more setup than they gained (run 09).
-- The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
-  budget assumes; flat timing keeps +65.6 ps on that path (E9,
-  doc/integration.rst).
+- The RTL applies a change of `FFE_ENABLE` or `ECHO_ENABLE` when it writes an
+  update, the model when it takes the symbol; the specification does not say
+  which holds, and no case writes an enable while updates are in flight
+  (run 12).
 - Mutant survivors of the base revision are listed in runs 04 and 09; the
-  final revision's two testable survivors got better tests (run 10).
+  base revision's benches are frozen, so their better tests live only in the
+  final revision's cases (run 12).
+- The negative saturation of the FFE, DFE and crosstalk accumulators is never
+  reached by a case.
 - The SRAM has a typical-only timing view and no layout, so figures that rest
   on it are estimates.
 - The sign-off DRC samples windows (36 of 64 in a lane).
@@ -127,7 +134,7 @@ to a cache folder.
 | `make final` | the final revision: the patched tree, the final lane, and the top linked to it with its views and flat timing |
 | `make checks`, `make final-checks` | the own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound, floorplan and scan targets |
 | `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final`, each with a `MANIFEST.txt` |
-| `make release` | `signoff run --release` at every level of both revisions |
+| `make release` | `signoff run --release` at every level of both revisions, each into `build/release/LEVEL` |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`, and `cts-`, `route-`, `gds-`, `views-` for a partition) |
 | `make loop-timing`, `make cell-breakdown`, `make pictures` | the DFE loop's slack, the cells by unit, the routed pictures |

@@ -935,7 +935,7 @@ reads it.
 The FFE costs about 550 cells a tap, of which its share of the carry-save
 tree is the largest part.
 
-.. list-table:: Final lane, 22,291 cells and 3,277 um2 with the SRAM
+.. list-table:: Final lane, 18,248 cells and 2,706 um2 with the SRAM
    :header-rows: 1
 
    * - Unit
@@ -943,52 +943,55 @@ tree is the largest part.
      - Flops
      - Area (um2)
      - Share
-   * - FFE, 20 taps
-     - 10,901
-     - 1,413
-     - 1,576
-     - 48.1%
+   * - FFE, 12 taps
+     - 6,912
+     - 1,033
+     - 1,012
+     - 37.4%
    * - Echo canceller (``u_echo``): 24 accumulators and updates, the 48-term
        sum, the symbol and tag lines
-     - 5,432
+     - 5,546
      - 644
-     - 760
-     - 23.2%
+     - 771
+     - 28.5%
    * - DFE taps 2 to 4, candidates, LMS, ``y`` delay
-     - 2,411
+     - 2,450
      - 367
-     - 332
-     - 10.1%
+     - 334
+     - 12.3%
    * - DFE tap-1 loop
-     - 1,465
+     - 1,417
      - 164
-     - 203
-     - 6.2%
+     - 199
+     - 7.4%
    * - Deskew FIFO
      - 507
      - 154
      - 180
-     - 5.5%
+     - 6.7%
    * - Registers and their clock gates
-     - 799
-     - 154
-     - 130
-     - 4.0%
+     - 709
+     - 146
+     - 117
+     - 4.3%
    * - Error monitor
-     - 369
+     - 367
      - 76
      - 51
-     - 1.6%
+     - 1.9%
    * - Port registers and reset tree
-     - 407
+     - 340
      - 79
-     - 46
-     - 1.4%
+     - 41
+     - 1.5%
 
-The canceller adds 760 um2, 32% of the base lane, where the requirements
-expected 8%. Its 480 accumulator flops alone take about 140 um2. Removing the
-48-term sum would save about 222 um2 and the 24 updaters about 278 um2, and
-neither can go without changing the specified arithmetic.
+The canceller takes about 770 um2, 32% of the base lane, where the
+requirements expected 8%. Its 480 accumulator flops alone take about 140 um2.
+Removing the 48-term sum would save about 222 um2 and the 24 updaters about
+278 um2, and neither can go without changing the specified arithmetic. With
+the base lane's 20 FFE taps the final lane had 22,291 cells and 3,277 um2 and
+started at 66.5%; the 12 FFE taps take 564 um2 less, and it starts at 54.9%
+(runs 12 and 13).
 
 .. list-table:: Crosstalk partition, 41,076 cells and 5,201 um2
    :header-rows: 1

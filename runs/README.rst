@@ -211,3 +211,5 @@ Records:
   final lane with 12 FFE taps, and better tests for the final revision.
 - ``13-both-revisions.rst``: both revisions from one clean ``make signoff``,
   SIGNOFF PASS at every level of each.
+- ``14-release-runs.rst``: release runs of every level of both revisions,
+  release 1.0.

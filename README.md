@@ -37,9 +37,11 @@ the new lane.
 - **Hand-off views** of both revisions (`make handoff`: GDS, LEF, Liberty at
   three corners, netlist, SPEF, SDC and a manifest for every level) were
   built from run 13's databases.
-- **Release 1.0 is not marked yet.** Release runs (`signoff run --release`) of
-  the base levels give SIGNOFF PASS (run 14); those of the final levels are
-  still to be recorded.
+- **Release 1.0** is the build of commit 97c26c6. Release runs
+  (`signoff run --release`, nothing open, the design's own bench alone for
+  mutants, figures compared with the record) give SIGNOFF PASS at all five
+  levels (run 14). The base levels ran on a clean build of 9b62b41 whose
+  layouts, views and netlists are identical to 97c26c6's.
 
 The final lane reached its targets at the third of three attempts (run 12):
 the leanest arithmetic left it at 25,048 placed cells and 66.5% at the start
@@ -56,8 +58,8 @@ Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
 RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
 1eadb2b, runs 06 and 07 on commit 56e350e, run 08 on the layouts of commit
 e132bd3, run 09 on commit 1d3c694, runs 10 and 11 on commits e09224f and
-0f09bd5, and runs 12 and 13 on commit 97c26c6. Run 14's release runs are
-described there with their commits.
+0f09bd5, runs 12 and 13 on commit 97c26c6, and run 14 on the builds of
+9b62b41 (base) and 97c26c6 (final).
 The picture above is `make pictures`' drawing of the routed base top (run 09,
 identical in run 13); the routed lanes and the crosstalk partition are beside
 the run records.
@@ -87,6 +89,7 @@ the run records.
 | Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | 13 |
 | DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | 13 |
 | Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | 13 |
+| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | 14 |
 
 Open items, and what was noticed and left alone:
 

@@ -9,9 +9,9 @@ figures with ``runs/signoff.csv``. Each level ran alone, into
 The base levels ran on a clean checkout of commit 9b62b41 while the final
 revision was being changed (run 12). That checkout's routed DEFs, timing
 views, LEFs and netlists of all three base levels are identical, file for
-file, to those of run 13's clean build of 97c26c6, since no input of the base
-revision changed between the two commits, and the record check found every
-compared figure equal to the record. The final levels ran on run 13's build,
+file, to those of run 13's clean build of 97c26c6 (the only base input that
+changed between the two commits is a comment in ``flow/lane/config.mk``), and
+the record check found every compared figure equal to the record. The final levels ran on run 13's build,
 after its ``make signoff`` had ended, with the figures that it had recorded.
 
 .. list-table::

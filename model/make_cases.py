@@ -947,10 +947,113 @@ def case_echo_toggle(final=True):
     return builder
 
 
+# EVERY ECHO TAP INTO SATURATION
+# Every lane drives one group of echo taps to a rail in each phase, with every upstream symbol
+# +3 and the transmitter silent. Taps parked at a rail and a few balancing taps hold the lane's
+# coefficient sum RAIL_PUSH steps below zero (up) or above it (down), so the error keeps that
+# bias and the moving taps stay saturated. Each group is read back before it is written again.
+# About 11 taps at one rail is the most that the other taps can balance.
+RAIL_LOW = tuple(range(11))
+RAIL_HIGH = tuple(range(11, 22))
+RAIL_LAST = (22, 23)
+RAIL_PHASES = [
+    # direction, moving taps, taps written to a rail start, balancing taps
+    (1, RAIL_LOW, {1: RAIL_LOW, -1: RAIL_HIGH}, RAIL_LAST),
+    (-1, RAIL_HIGH, {}, (22,)),
+    (1, RAIL_HIGH, {1: RAIL_HIGH, -1: RAIL_LOW}, (22,)),
+    (-1, RAIL_LOW, {}, (22,)),
+    (1, RAIL_LAST, {1: RAIL_LAST}, (20, 21)),
+    (-1, RAIL_LAST, {-1: RAIL_LAST}, (20, 21, 9, 10)),
+]
+RAIL_START = {1: 0x7FF80, -1: -0x7FF80}
+RAIL_COEFFICIENT = {1: 0x7FF, -1: -0x800}
+RAIL_READ = {1: 0x0007FFFF, -1: 0xFFF80000}
+# An error of about -0.5 lu (up) or +0.5 lu (down) leaves the most noise margin on both sides.
+RAIL_PUSH = 42
+RAIL_TRAFFIC = 160
+RAIL_FIRST_GROUP = 4
+# after the decoder words that follow the last marker of echo_host
+ECHO_HOST_RAILS = 3300
+
+
+def rail_layout(start):
+    """Gap start, read line, write line and traffic span of every phase, and the end of the last
+    traffic. A restart at start keeps the gaps out of the decoder stream."""
+    layout = []
+    gap = start + 104
+    previous = None
+    for direction, moving, starts, balance in RAIL_PHASES:
+        # the last update lands 7 lines after the last valid word
+        line = gap + READ_GUARD + 8
+        read = None
+        if previous:
+            read = line
+            line += ACCESS_CYCLES * PAIRS * len(previous)
+        write = line
+        count = sum(len(taps) for taps in starts.values()) + len(balance) + 1
+        line += ACCESS_CYCLES * PAIRS * count + 8
+        layout.append((gap, read, write, line, line + RAIL_TRAFFIC))
+        gap = line + RAIL_TRAFFIC
+        previous = moving
+    return layout, gap
+
+
+def saturate_echo_taps(builder, start):
+    """Drives every echo tap of every lane to both rails and reads each one back there."""
+    layout, end = rail_layout(start)
+    builder.restart(start)
+    builder.upstream[:, layout[0][0]:] = 3
+    builder.transmitting[:, layout[0][0]:] = False
+    coefficients = {pair: [0] * lane.ECHO_TAPS for pair in ALL_PAIRS}
+    checks = []
+    previous = None
+    for number, ((gap, read, write, resume, _), (direction, moving, starts, balance)) in \
+            enumerate(zip(layout, RAIL_PHASES)):
+        builder.gap(ALL_PAIRS, gap, resume - gap)
+        if read is not None:
+            group = RAIL_FIRST_GROUP + number - 1
+            builder.read(read, group, [lane_address(pair, lane.ECHO_TAP + tap)
+                                       for pair in ALL_PAIRS for tap in previous[1]])
+            checks.append((group, previous))
+        writes = []
+        for pair in ALL_PAIRS:
+            values = coefficients[pair]
+            for rail, taps in starts.items():
+                for tap in taps:
+                    values[tap] = RAIL_START[rail] >> 8
+                    writes.append((lane_address(pair, lane.ECHO_TAP + tap), RAIL_START[rail]))
+            rest = -direction * RAIL_PUSH - sum(value for tap, value in enumerate(values)
+                                                if tap not in balance)
+            for place, tap in enumerate(balance):
+                values[tap] = rest // len(balance) + (place < rest % len(balance))
+                if not -0x800 <= values[tap] < 0x800:
+                    raise CaseError(f"lane {pair}: balancing echo tap {tap} out of range")
+                writes.append((lane_address(pair, lane.ECHO_TAP + tap), values[tap] << 8))
+            writes.append((lane_address(pair, lane.ECHO_ENABLE), sum(1 << tap for tap in moving)))
+            for tap in moving:
+                values[tap] = RAIL_COEFFICIENT[direction]
+        builder.configure(write, writes)
+        previous = (direction, moving)
+    checks.append((0, previous))
+
+    def check(result):
+        for group, (direction, moving) in checks:
+            values = dict(result.reads[group][1])
+            for pair in ALL_PAIRS:
+                for tap in moving:
+                    data = values[lane_address(pair, lane.ECHO_TAP + tap)]
+                    if data != RAIL_READ[direction]:
+                        raise CaseError(f"lane {pair} echo tap {tap} read {data:08x} in group "
+                                        f"{group}, not at its rail")
+    builder.check = check
+    return end
+
+
 def case_echo_host(final=True):
-    builder = CaseBuilder("echo_host", 3100, echo_settings(), 123,
+    lines = rail_layout(ECHO_HOST_RAILS)[1] + TAIL
+    builder = CaseBuilder("echo_host", lines, echo_settings(), 123,
                           Tuning(echo_step=2, starting_echo=(0, 2)), final, strict=True)
-    builder.place_markers(1300)
+    builder.place_markers(1300, ECHO_HOST_RAILS)
     builder.echo_reads = True
 
     # starting taps of lanes 1 and 3 written while the mode is low, lanes 0 and 2 have theirs
@@ -1026,7 +1129,7 @@ def case_echo_host(final=True):
     builder.read(2665, 3, ffe[:1])
     builder.configure(2698, [(ffe[0], fit[0]), (ffe[1], fit[1]),
                              (lane_address(1, lane.FFE_ENABLE), (1 << FFE_TAPS) - 1)])
-    builder.finish(builder.lines - TAIL)
+    builder.finish(saturate_echo_taps(builder, ECHO_HOST_RAILS))
     return builder
 
 

@@ -133,8 +133,8 @@ at 1 in the echo taps' clock-gate enable is equivalent for the same reason as
 the ``update`` terms. The fourth is the saturation constant of echo tap 20 of
 ``u_lane3``: run 12's ``echo_host`` saturates one echo tap of lane 0 and one
 of lane 2 and kills the mutant there, but a mutant drawn in any other of the
-96 echo-tap instances survives. Saturating every tap both ways needs a case of
-its own, which was not written.
+96 echo-tap instances survives. Run 15 drives every echo tap to both rails,
+which catches it.
 
 Not checked
 -----------

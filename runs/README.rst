@@ -213,3 +213,5 @@ Records:
   SIGNOFF PASS at every level of each.
 - ``14-release-runs.rst``: release runs of every level of both revisions,
   release 1.0.
+- ``15-echo-rails.rst``: every echo tap driven to both rails, which catches
+  run 13's last mutant survivor.

@@ -41,7 +41,8 @@ the new lane.
   (`signoff run --release`, nothing open, the design's own bench alone for
   mutants, figures compared with the record) give SIGNOFF PASS at all five
   levels (run 14). The base levels ran on a clean build of 9b62b41 whose
-  layouts, views and netlists are identical to 97c26c6's.
+  layouts, views and netlists are identical to 97c26c6's. Later commits add
+  final cases only (run 15); the layouts and views are unchanged.
 
 The final lane reached its targets at the third of three attempts (run 12):
 the leanest arithmetic left it at 25,048 placed cells and 66.5% at the start
@@ -58,8 +59,11 @@ Each figure names its run in [runs/](runs/). Runs 01 to 03 were made on the
 RTL and flow of commit 50e867e, run 04 on commit 3cd84f3, run 05 on commit
 1eadb2b, runs 06 and 07 on commit 56e350e, run 08 on the layouts of commit
 e132bd3, run 09 on commit 1d3c694, runs 10 and 11 on commits e09224f and
-0f09bd5, runs 12 and 13 on commit 97c26c6, and run 14 on the builds of
-9b62b41 (base) and 97c26c6 (final).
+0f09bd5, runs 12 and 13 on commit 97c26c6, run 14 on the builds of
+9b62b41 (base) and 97c26c6 (final), and run 15 on commit 46ed027, whose final
+cases drive every echo tap to both rails. Run 15 repeated the final levels'
+bench, coverage and mutant checks on the layouts of run 13; their other checks
+are run 13's.
 The picture above is `make pictures`' drawing of the routed base top (run 09,
 identical in run 13); the routed lanes and the crosstalk partition are beside
 the run records.
@@ -81,8 +85,8 @@ the run records.
 | Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | 13 |
 | Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | 13 |
 | Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | 12, 13 |
-| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | 13 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 28/18; survivors shown equivalent, one untested (run 13) | 12, 13 |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | 13, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | 12, 13, 15 |
 | Equivalence | final netlist equal to the RTL | proved at every level | proved | 13 |
 | Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 13 |
 | Reset | no control output unknown after reset | none at any level | none | 13 |
@@ -97,10 +101,6 @@ Open items, and what was noticed and left alone:
   budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
   path with run 10's final lane; with the 12-tap lane it is the worst flat
   setup path of the final revision, at +5.6 ps.
-- At the final top, a mutant of the saturation constant in one of the 96
-  echo-tap instances survives: the final cases saturate one echo tap of lane 0
-  and one of lane 2, which kill it there, and no case saturates every tap
-  (run 13).
 - For more margin on the upstream path we would place the final lane's
   upstream port registers next to their pins, which its budget does not
   require; the budgets stay those of the base lane.
@@ -120,6 +120,9 @@ Open items, and what was noticed and left alone:
 - The SRAM has a typical-only timing view and no layout, so figures that rest
   on it are estimates.
 - The sign-off DRC samples windows (36 of 64 in a lane).
+- In one trial of `make ci` on a loaded machine the sign-off command's mutant
+  step could not start its own bench script ("Text file busy"); the same
+  commit passed on the rerun, and the later trials passed.
 
 ## Building and testing
 

@@ -25,13 +25,15 @@ endef
 
 # LAYOUT
 # $(call layout,LEVEL,ORFS TARGETS[,CONFIGURATION[,SETTINGS]])
+# LEVEL_LAYOUT_SETTINGS, which a speed grade's make file sets, goes last on
+# the command line and so overrides the level's configuration.
 define layout
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(CURDIR)/$(or $3,flow/$1/config.mk) LEVEL=$1 FLOW_DIR=$(CURDIR)/flow \
 	  BUILD_DIR=$(abspath $(BUILD)) WORK_HOME=$(abspath $(BUILD)/$1/orfs) \
 	  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(THREADS) \
 	  SDC_FILE=$(abspath $($1_SDC)) SYNTH_NETLIST_FILES=$(abspath $(BUILD)/$1/synth.v) \
-	  DONT_USE_CELLS="$(DONT_USE)" $4 $2
+	  DONT_USE_CELLS="$(DONT_USE)" $4 $($1_LAYOUT_SETTINGS) $2
 endef
 
 # CLOCK TREE AND ROUTING

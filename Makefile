@@ -3,6 +3,7 @@ BUILD ?= build
 include flow/flow.mk
 include tools/tools.mk
 include eco/final.mk
+include grade/1125.mk
 include scripts/ci.mk
 include scripts/checks.mk
 -include flow/top_route.mk
@@ -40,7 +41,7 @@ $(BUILD)/$1/synth.v: $(BUILD)/$1/stamps/synth
 	$$(call synthesize,$1)
 
 $(BUILD)/$1/stamps/floorplan: $(BUILD)/$1/synth.v $$(filter $(BUILD)/%,$$($1_FLOORPLAN)) FORCE
-	$$(call stamp,$$@,$(BUILD)/$1/synth.v $$($1_SDC) $$(FLOORPLAN_SCRIPTS) $$($1_FLOORPLAN),$$(DONT_USE))
+	$$(call stamp,$$@,$(BUILD)/$1/synth.v $$($1_SDC) $$(FLOORPLAN_SCRIPTS) $$($1_FLOORPLAN) $$($1_LAYOUT_FILES),$$(DONT_USE)$$(if $$($1_LAYOUT_SETTINGS), $$($1_LAYOUT_SETTINGS)))
 
 $(BUILD)/$1/floorplan.done: $(BUILD)/$1/stamps/floorplan
 	$$(call layout,$1,do-yosys)

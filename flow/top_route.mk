@@ -23,7 +23,7 @@ top_script = $(call layout_script,$(TOP),$1,$2,RESULTS=$(abspath $(TOP_RESULTS))
 # The partitions' views are judged by content, so a view written again
 # unchanged lays out nothing anew.
 $(TOP_ROUTED)/stamps/floorplan: $(BUILD)/$(TOP)/synth.v FORCE | $(ROUTED_PARTITION_VIEWS)
-	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS),$(DONT_USE))
+	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS),$(DONT_USE)$(if $($(TOP)_LAYOUT_SETTINGS), $($(TOP)_LAYOUT_SETTINGS)))
 
 $(TOP_ROUTED)/floorplan.done: $(TOP_ROUTED)/stamps/floorplan
 	$(call top_layout,do-yosys)
@@ -73,8 +73,8 @@ $(TOP_VIEW_FILES) &: $(BUILD)/$(TOP)/final.def flow/top_write_views.tcl flow/top
 	$(call top_script,flow/top_write_views.tcl,views/fast.log,VIEW=fast)
 	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/$(TOP).v
 	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/$(TOP).spef
-	cp constraints/$(TOP).func.sdc $(TOP_VIEWS)/$(TOP).func.sdc
-	cp constraints/$(TOP).shift.sdc $(TOP_VIEWS)/$(TOP).shift.sdc
+	cp $(SDC_DIR)/$(TOP).func.sdc $(TOP_VIEWS)/$(TOP).func.sdc
+	cp $(SDC_DIR)/$(TOP).shift.sdc $(TOP_VIEWS)/$(TOP).shift.sdc
 
 # FLAT TIMING
 # Every level's final netlist and parasitics, both modes at both corners

@@ -2,7 +2,7 @@
 CI_OUT      = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
 
-ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final $(addprefix ci-early-,$(LEVELS)) ci-floorplan
+ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final ci-function-1125 $(addprefix ci-early-,$(LEVELS)) ci-floorplan
 
 # function checks on the RTL
 ci-function-%:
@@ -13,6 +13,11 @@ ci-function-%:
 ci-function-final: $(FINAL_TREE)/applied
 	signoff run signoff/lane-final.toml --only lock,design,bench --out $(CI_OUT)/lane-final.function
 	signoff run signoff/$(TOP)-final.toml --only lock,design --out $(CI_OUT)/$(TOP)-final.function
+
+# the speed grade's lock and design checks, on its copy of the tree
+ci-function-1125: $(G1125_TREE)/applied
+	$(foreach config,lane-1125 crosstalk-1125 $(TOP)-1125,\
+	  signoff run signoff/$(config).toml --only lock,design --out $(CI_OUT)/$(config).function &&) true
 
 # early timing checks, on the placed lane and the other levels' netlists
 ci-early-lane: $(BUILD)/lane/placed.def

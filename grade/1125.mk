@@ -1,0 +1,137 @@
+# SPEED GRADE 1,125 MHz
+# The final revision at core_clk 888.889 ps and cfg_clk 1,777.778 ps, in the
+# released outline, pins and layers. Every level is laid out again, by the
+# same level rules as release 1.0, from the final revision's sources (and the
+# grade's own patches after it, if there are any) with the grade's
+# constraints, in a build folder of its own. Release 1.0 is untouched: its
+# build folder, constraints and stamps are not read or written here, but for
+# the released routed DEFs that the grade's outline and pins are held to.
+G1125         = $(BUILD)/1125
+G1125_TREE    = $(G1125)/tree
+G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
+
+# LAYOUT SETTINGS OF THE GRADE
+# OpenROAD-flow-scripts variables that override a level's configuration in
+# the grade only, and the scripts that they bring, whose content the level's
+# stages then depend on. The crosstalk partition fences its port registers
+# at their pins (each aggressor's first delay-line registers against its
+# lane's face), which release 1.0 left to the placer.
+G1125_lane_LAYOUT        =
+G1125_lane_FILES         =
+G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16
+G1125_crosstalk_FILES    = flow/port_placement.tcl
+G1125_chautauqua_LAYOUT  =
+G1125_chautauqua_FILES   =
+
+G1125_MAKE = $(MAKE) --no-print-directory BUILD=$(G1125) RTL_DIR=$(G1125_TREE)/rtl \
+  TEST_DIR=$(G1125_TREE)/tests SDC_DIR=constraints/1125 CHECKS_OUT=$(G1125)/checks \
+  $(foreach level,$(LEVELS),$(level)_LAYOUT_SETTINGS="$(G1125_$(level)_LAYOUT)" \
+    $(level)_LAYOUT_FILES="$(G1125_$(level)_FILES)")
+
+# SOURCES
+# The released tree with the final revision's patch, then the grade's.
+$(G1125)/stamps/tree: FORCE
+	$(call stamp,$@,eco/final.patch $(G1125_PATCHES) $(FROZEN_FILES),)
+
+$(G1125_TREE)/applied: $(G1125)/stamps/tree
+	rm -rf $(G1125_TREE)
+	mkdir -p $(G1125_TREE)
+	cp -r rtl tb tests $(G1125_TREE)/
+	patch -s -p1 -d $(G1125_TREE) < eco/final.patch
+	$(foreach patch,$(G1125_PATCHES),patch -s -p1 -d $(G1125_TREE) < $(patch) &&) true
+	touch $@
+
+# LAYOUT
+# The partitions side by side at four threads each, then the top at eight.
+# The thread counts are fixed, so that a clean build repeats these results.
+# Each level's stages run one at a time (-j1): the flow's stage targets on one
+# command line would otherwise share the job slots and overtake each other.
+.PHONY: 1125-tree 1125-partitions 1125-lane 1125-crosstalk 1125-top 1125-layout
+1125-tree: $(G1125_TREE)/applied
+
+1125-partitions: $(G1125_TREE)/applied
+	$(MAKE) --no-print-directory -j2 1125-lane 1125-crosstalk
+
+1125-lane:
+	$(G1125_MAKE) -j1 THREADS=4 def-lane views-lane gds-lane loop-timing
+
+1125-crosstalk:
+	$(G1125_MAKE) -j1 THREADS=4 def-crosstalk views-crosstalk gds-crosstalk
+
+1125-top: 1125-partitions
+	$(G1125_MAKE) THREADS=8 def-$(TOP) gds-top views-top flat-timing
+
+1125-layout: 1125-top
+
+# OWN CHECKS
+# Scan shift through the placed levels, four-state reset of the synthesized
+# netlists, the adaptation bound, and the floorplan targets of each level
+# (the lane's are the final revision's).
+.PHONY: 1125-checks
+1125-checks: 1125-layout
+	$(G1125_MAKE) $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation
+	python3 scripts/check_floorplan.py lane $(G1125)/lane/placed.def --netlist $(G1125)/lane/synth.v --revision final
+	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/placed.def --netlist $(G1125)/crosstalk/synth.v
+	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/placed.def --netlist $(G1125)/$(TOP)/synth.v \
+	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
+
+# SIGN-OFF
+# The released routed DEFs hold the grade's outline and pins, so they are
+# built first. The partitions' runs come before the top's, which reads them.
+G1125_CONFIGS = lane-1125 crosstalk-1125 $(TOP)-1125
+.PHONY: signoff-1125 1125-released 1125-signoff-runs routed-figures-1125 release-1125
+1125-released: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.def)
+
+signoff-1125:
+	$(MAKE) 1125-released
+	$(MAKE) 1125-checks
+	$(MAKE) 1125-signoff-runs
+	$(MAKE) routed-figures-1125
+
+1125-signoff-runs:
+	$(foreach config,$(G1125_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) &&) true
+
+# The static drop of each rail, partition and top added, against the
+# specification's 3%, and the SLVT share of every routed level
+routed-figures-1125:
+	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-1125 $(BUILD)/signoff/lane-1125 $(BUILD)/signoff/crosstalk-1125
+	python3 scripts/check_floorplan.py lane $(G1125)/lane/final.def --netlist $(G1125)/lane/synth.v --only slvt
+	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/final.def --netlist $(G1125)/crosstalk/synth.v --only slvt
+	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/final.def --netlist $(G1125)/$(TOP)/synth.v \
+	  --lef $(G1125)/lane/views/lane.lef --lef $(G1125)/crosstalk/views/crosstalk.lef --only slvt
+
+# The release bars at each level of the grade, each run in its own folder
+release-1125:
+	@failed=""; \
+	for config in $(G1125_CONFIGS); do \
+	  signoff run signoff/$$config.toml --release --out $(BUILD)/release/$$config || failed="$$failed $$config"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "release bars failed at:$$failed"; exit 1; fi
+
+# HAND-OFF VIEWS
+# The grade's folder beside those of release 1.0, with the grade's constraints
+HANDOFF_1125 = $(HANDOFF)/1125
+.PHONY: handoff-1125
+handoff-1125:
+	rm -rf $(HANDOFF_1125)
+	$(foreach level,$(PARTITIONS),mkdir -p $(HANDOFF_1125)/$(level) && \
+	  cp $(G1125)/$(level)/final.gds $(HANDOFF_1125)/$(level)/$(level).gds && \
+	  cp $(addprefix $(G1125)/$(level)/views/$(level),$(VIEW_SUFFIXES)) $(HANDOFF_1125)/$(level)/ && \
+	  cp $(G1125)/$(level)/orfs/results/asap7/$(level)/base/6_final.v $(HANDOFF_1125)/$(level)/$(level).v && \
+	  cp $(G1125)/$(level)/orfs/results/asap7/$(level)/base/6_final.spef $(HANDOFF_1125)/$(level)/$(level).spef && \
+	  cp constraints/1125/$(level).func.sdc constraints/1125/$(level).shift.sdc $(HANDOFF_1125)/$(level)/ &&) true
+	$(call handoff_top,1125,$(G1125))
+	python3 scripts/manifest.py $(HANDOFF_1125)
+
+# PICTURES OF THE GRADE'S ROUTED LEVELS
+.PHONY: pictures-1125
+pictures-1125: runs/lane-1125.png runs/crosstalk-1125.png runs/$(TOP)-1125.png
+
+runs/lane-1125.png: $(G1125)/lane/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,u_deskew.u_ram.u_macro)
+
+runs/crosstalk-1125.png: $(G1125)/crosstalk/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.3)
+
+runs/$(TOP)-1125.png: $(G1125)/$(TOP)/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.45)

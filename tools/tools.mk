@@ -9,7 +9,8 @@ PICTURE_EXE     ?= openroad
 SIGNOFF_HOME    ?= /opt/signoff
 
 # SYNTHESIS
-# $(call synthesize,LEVEL)
+# $(call synthesize,LEVEL), against LEVEL_SYNTH_SDC where a speed grade sets
+# one and the level's layout constraints otherwise
 define synthesize
 	@mkdir -p $(BUILD)/$1/synth
 	@echo "synthesis of $1"
@@ -17,7 +18,7 @@ define synthesize
 	  SYNTH_THREADS=$(THREADS) SYNTH_LIBS="$(CELL_LIBS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS)" \
 	  SYNTH_DONT_USE="$(DONT_USE)" SYNTH_BLACKBOXES="$($1_BLACKBOXES)" \
 	  SYNTH_PARAMETERS="$($1_PARAMETERS)" SYNTH_SOURCES="$(abspath $($1_SOURCES))" \
-	  SYNTH_SDC=$(abspath $($1_SDC)) SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_RESETS="$($1_RESETS)" \
+	  SYNTH_SDC=$(abspath $(or $($1_SYNTH_SDC),$($1_SDC))) SYNTH_SDC_DIR=$(SIGNOFF_HOME) SYNTH_RESETS="$($1_RESETS)" \
 	  SYNTH_NETLIST=$(abspath $(BUILD)/$1/synth.v) \
 	  $(SYNTHESIS_EXE) --run-record run.json $(CURDIR)/tools/synth.tcl > synth.log 2>&1 \
 	  || { tail -30 synth.log; exit 1; }

@@ -1,8 +1,9 @@
 # REPAIR ON EXTRACTED WIRES, SPEED GRADE 1,125 MHz
 # As routed_repair.tcl, with the setup margin that the level asks for
-# (ROUTED_SETUP_MARGIN, ps) and 5% of every slew limit in hand, because the
-# sign-off extraction read up to 0.7% more slew than this one on a net of
-# twenty repeaters.
+# (ROUTED_SETUP_MARGIN, ps) and 5% of every slew limit in hand when a limit
+# is broken. The grade's top aims at 15 ps, because flat timing reads up to
+# 7 ps less setup on the paths from the lanes to its scan outputs than its
+# own timing does.
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 repair_routed_timing -setup_margin $::env(ROUTED_SETUP_MARGIN) -hold_margin 5 \

@@ -1,9 +1,7 @@
 # REPAIR ON EXTRACTED WIRES, SPEED GRADE 1,125 MHz
 # As routed_repair.tcl, with the setup margin that the level asks for
 # (ROUTED_SETUP_MARGIN, ps) and 5% of every slew limit in hand when a limit
-# is broken. The grade's top aims at 15 ps, because flat timing reads up to
-# 7 ps less setup on the paths from the lanes to its scan outputs than its
-# own timing does.
+# is broken.
 set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 # Port delays count from the registers' mean clock arrival. The constraints

@@ -35,7 +35,7 @@ chautauqua_FLOORPLAN = $(wildcard flow/chautauqua/*) \
 # STAGES OF ONE LEVEL
 define level_rules
 $(BUILD)/$1/stamps/synth: FORCE
-	$$(call stamp,$$@,$$($1_SOURCES) $$($1_SDC) tools/synth.tcl,$$(CELL_LIBS) $$(SRAM_LIBS) $$(DONT_USE) $$($1_BLACKBOXES) $$($1_PARAMETERS))
+	$$(call stamp,$$@,$$($1_SOURCES) $$(or $$($1_SYNTH_SDC),$$($1_SDC)) tools/synth.tcl,$$(CELL_LIBS) $$(SRAM_LIBS) $$(DONT_USE) $$($1_BLACKBOXES) $$($1_PARAMETERS))
 
 $(BUILD)/$1/synth.v: $(BUILD)/$1/stamps/synth
 	$$(call synthesize,$1)

@@ -13,6 +13,7 @@ set die [$block getDieArea]
 set depth $::env(PORT_REGISTER_DEPTH)
 set density 0.4
 set cluster_gap 10.0
+set most_registers 4  ;# an input that feeds more is a broadcast, not a port register
 
 proc is_register { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -88,8 +89,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if { [$bterm getIoType] == "INPUT" } {
-    set registers [registers_fed_by $net 2]
-    if { [llength $registers] != 1 } {
+    set registers [lsort -unique [registers_fed_by $net 2]]
+    if { [llength $registers] == 0 || [llength $registers] > $most_registers } {
+      puts "Port $name: [llength $registers] registers, left to the placer"
       continue
     }
   } else {
@@ -98,11 +100,16 @@ foreach bterm [$block getBTerms] {
       continue
     }
   }
-  set register [lindex $registers 0]
-  if { [dict exists $taken $register] } {
+  set fresh {}
+  foreach register $registers {
+    if { ![dict exists $taken $register] } {
+      lappend fresh $register
+      dict set taken $register 1
+    }
+  }
+  if { [llength $fresh] == 0 } {
     continue
   }
-  dict set taken $register 1
   set box [$bterm getBBox]
   set x [microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
   set y [microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
@@ -111,10 +118,14 @@ foreach bterm [$block getBTerms] {
     south [expr { $y - [microns [$die yMin]] }] north [expr { [microns [$die yMax]] - $y }]]
   set side [lindex [lsort -real -stride 2 -index 1 $distances] 0]
   set along [expr { $side == "west" || $side == "east" ? $y : $x }]
-  dict lappend by_side $side [list $along $register]
+  foreach register $fresh {
+    dict lappend by_side $side [list $along $register]
+  }
 }
 
-# One fence for each group of pins on a side
+# One fence for each group of pins on a side. The north and south fences are
+# drawn first, and a west or east fence stops short of them, so that no two
+# fences overlap at a corner.
 set row [lindex [$block getRows] 0]
 set site_width [microns [[$row getSite] getWidth]]
 set row_height [microns [[$row getSite] getHeight]]
@@ -122,9 +133,12 @@ set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
-set count 0
-dict for {side entries} $by_side {
-  set entries [lsort -real -index 0 $entries]
+set fences {}
+foreach side {north south west east} {
+  if { ![dict exists $by_side $side] } {
+    continue
+  }
+  set entries [lsort -real -index 0 [dict get $by_side $side]]
   set groups {}
   set current {}
   set last ""
@@ -142,6 +156,21 @@ dict for {side entries} $by_side {
     set registers [lmap entry $group { lindex $entry 1 }]
     set from [expr { [lindex $group 0 0] - 1.0 }]
     set to [expr { [lindex $group end 0] + 1.0 }]
+    if { $side == "west" || $side == "east" } {
+      set from [expr { max($from, $core_y0) }]
+      set to [expr { min($to, $core_y1) }]
+      foreach fence $fences {
+        lassign [lindex $fence 1] other_x0 other_y0 other_x1 other_y1
+        if { [lindex $fence 0] == "north" && $to > $other_y0 } {
+          set to $other_y0
+        } elseif { [lindex $fence 0] == "south" && $from < $other_y1 } {
+          set from $other_y1
+        }
+      }
+    } else {
+      set from [expr { max($from, $core_x0) }]
+      set to [expr { min($to, $core_x1) }]
+    }
     set needed [expr { [area_of $registers] / $density / ($to - $from) }]
     set across [expr { max($depth, $needed) }]
     switch $side {
@@ -151,24 +180,30 @@ dict for {side entries} $by_side {
       north { set box [list $from [expr { $core_y1 - $across }] $to $core_y1] }
     }
     lassign $box x0 y0 x1 y1
-    set x0 [expr { ceil(max($x0, $core_x0) / $site_width - 1e-6) * $site_width }]
-    set x1 [expr { floor(min($x1, $core_x1) / $site_width + 1e-6) * $site_width }]
-    set y0 [expr { ceil(max($y0, $core_y0) / $row_height - 1e-6) * $row_height }]
-    set y1 [expr { floor(min($y1, $core_y1) / $row_height + 1e-6) * $row_height }]
-
-    set name port_registers_$count
-    incr count
-    set region [odb::dbRegion_create $block $name]
-    $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr { round($x0 * $unit) }] [expr { round($y0 * $unit) }] \
-      [expr { round($x1 * $unit) }] [expr { round($y1 * $unit) }]
-    set fence_group [odb::dbGroup_create $region ${name}_group]
-    foreach inst $registers {
-      $fence_group addInst $inst
-    }
-    puts [format "Port registers %s (%s): %d in %.2f x %.2f um at (%.2f, %.2f)" $name $side \
-      [llength $registers] [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] $x0 $y0]
+    set x0 [expr { ceil($x0 / $site_width - 1e-6) * $site_width }]
+    set x1 [expr { floor($x1 / $site_width + 1e-6) * $site_width }]
+    set y0 [expr { ceil($y0 / $row_height - 1e-6) * $row_height }]
+    set y1 [expr { floor($y1 / $row_height + 1e-6) * $row_height }]
+    lappend fences [list $side [list $x0 $y0 $x1 $y1] $registers]
   }
+}
+
+set count 0
+foreach fence $fences {
+  lassign $fence side box registers
+  lassign $box x0 y0 x1 y1
+  set name port_registers_$count
+  incr count
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [expr { round($x0 * $unit) }] [expr { round($y0 * $unit) }] \
+    [expr { round($x1 * $unit) }] [expr { round($y1 * $unit) }]
+  set fence_group [odb::dbGroup_create $region ${name}_group]
+  foreach inst $registers {
+    $fence_group addInst $inst
+  }
+  puts [format "Port registers %s (%s): %d in %.2f x %.2f um at (%.2f, %.2f)" $name $side \
+    [llength $registers] [expr { $x1 - $x0 }] [expr { $y1 - $y0 }] $x0 $y0]
 }
 if { $count == 0 } {
   error "no port register found"

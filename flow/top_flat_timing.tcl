@@ -1,13 +1,16 @@
 # FLAT TIMING ACROSS THE LEVELS
 # Each partition instance takes its own level's parasitics.
 set mode $::env(MODE)
-set corners {slow fast}
+# One session may time one corner alone (FLAT_CORNERS), so that no clock
+# latency of another corner's libraries mixes into it.
+set corners [expr { [info exists ::env(FLAT_CORNERS)] ? $::env(FLAT_CORNERS) : {slow fast} }]
+set output_name [expr { [info exists ::env(FLAT_OUTPUT)] ? $::env(FLAT_OUTPUT) : "flat_timing_$mode.txt" }]
+set corner_libraries [dict create slow $::env(CELL_LIBS) typical $::env(TYPICAL_CELL_LIBS) fast $::env(FAST_CELL_LIBS)]
 define_corners {*}$corners
-foreach library [concat $::env(CELL_LIBS) $::env(SRAM_LIBS)] {
-  read_liberty -corner slow $library
-}
-foreach library [concat $::env(FAST_CELL_LIBS) $::env(SRAM_LIBS)] {
-  read_liberty -corner fast $library
+foreach corner $corners {
+  foreach library [concat [dict get $corner_libraries $corner] $::env(SRAM_LIBS)] {
+    read_liberty -corner $corner $library
+  }
 }
 
 foreach results [concat $::env(PARTITION_RESULTS) $::env(RESULTS)] {
@@ -40,7 +43,7 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_32x46]
 
 # REPORTS
 set negative {}
-set output [open flat_timing_$mode.txt w]
+set output [open $output_name w]
 puts $output "MODE $mode, partitions [lmap partition $partitions { lindex $partition 0 }]"
 foreach side {max min} {
   with_output_to_variable tns { report_tns -$side -digits 1 }
@@ -101,7 +104,7 @@ if { $mode == "func" } {
   }
 }
 close $output
-puts [read [open flat_timing_$mode.txt]]
+puts [read [open $output_name]]
 
 if { [llength $negative] > 0 } {
   foreach item $negative {

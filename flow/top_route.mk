@@ -23,7 +23,7 @@ top_script = $(call layout_script,$(TOP),$1,$2,RESULTS=$(abspath $(TOP_RESULTS))
 # The partitions' views are judged by content, so a view written again
 # unchanged lays out nothing anew.
 $(TOP_ROUTED)/stamps/floorplan: $(BUILD)/$(TOP)/synth.v FORCE | $(ROUTED_PARTITION_VIEWS)
-	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS),$(DONT_USE)$(if $($(TOP)_LAYOUT_SETTINGS), $($(TOP)_LAYOUT_SETTINGS)))
+	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS) $($(TOP)_LAYOUT_FILES),$(DONT_USE)$(if $($(TOP)_LAYOUT_SETTINGS), $($(TOP)_LAYOUT_SETTINGS)))
 
 $(TOP_ROUTED)/floorplan.done: $(TOP_ROUTED)/stamps/floorplan
 	$(call top_layout,do-yosys)

@@ -4,8 +4,9 @@
 # same level rules as release 1.0, from the final revision's sources (and the
 # grade's own patches after it, if there are any) with the grade's
 # constraints, in a build folder of its own. Release 1.0 is untouched: its
-# build folder, constraints and stamps are not read or written here, but for
-# the released routed DEFs that the grade's outline and pins are held to.
+# build folder and stamps are not written here, and only two of its files are
+# read: the routed DEFs that hold the grade's outline and pins, and the lane's
+# constraints, against which the grade's lane is synthesized (below).
 G1125         = $(BUILD)/1125
 G1125_TREE    = $(G1125)/tree
 G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
@@ -15,16 +16,46 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # the grade only, and the scripts that they bring, whose content the level's
 # stages then depend on. The crosstalk partition fences its port registers
 # at their pins (each aggressor's first delay-line registers against its
-# lane's face), which release 1.0 left to the placer.
-G1125_lane_LAYOUT        =
-G1125_lane_FILES         =
+# lane's face), which release 1.0 left to the placer. The lane repairs the
+# slew of its scan enable tree with scan_en free before detailed routing
+# (flow/scan_enable_tree.tcl). At the top, hold repair at global route
+# padded the scan outputs with up to three buffers (120 ps at the slow
+# corner) that the routed top, with 70 ps of hold to spare, does not need:
+# they come out before detailed routing. The repair on the routed wires
+# aims at 45 ps, because the routed stage counts port delays from the
+# register that was at the mean clock arrival after the tree, and sign-off,
+# which finds the mean on the routed design, read the wire from scan_in[15]
+# to u_lane3 39 ps tighter.
+# At the top, the taps of deskew streams 0 and 1 are held 80 ps ahead of the
+# others and that of stream 2 40 ps. Their registers launch the top's longest
+# paths, across the die to the framer in the slot, which missed by 68 ps
+# behind 19 delay buffers, and capture only from their own lane's pins beside
+# them, which kept 178 ps. Stream 2 holds the first register of the top's
+# scan chain, which sign-off keeps within 44 ps of the mean clock arrival as
+# a port register (63 ps early with 80 ps of lead). The tap of u_lane3 is
+# held 17 ps behind: the top's ADC and scan pins lie 230 um from lane 3's
+# inputs, which kept under 5 ps, while every path that lane 3 launches kept
+# 62 ps or more.
+G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl
+G1125_lane_FILES         = flow/scan_enable_tree.tcl
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16
 G1125_crosstalk_FILES    = flow/port_placement.tcl
-G1125_chautauqua_LAYOUT  =
-G1125_chautauqua_FILES   =
+G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lane3:-17 \
+                           PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_out_hold.tcl \
+                           POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair_1125.tcl ROUTED_SETUP_MARGIN=45
+G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl
+
+# SYNTHESIS OF THE LANE
+# Mapped at 888.889 ps, the lane came out 6.8% larger (2,869 against 2,686 um2
+# of cells, 58.6% of the core at the floorplan, over the 57% that the target
+# allows), because synthesis sizes for its own estimate of the wires. The lane
+# is therefore synthesized against release 1.0's constraints, and the layout's
+# repair, which sees the placed wires, sizes it for the faster clock.
+G1125_lane_SYNTH_SDC = constraints/lane.func.sdc
 
 G1125_MAKE = $(MAKE) --no-print-directory BUILD=$(G1125) RTL_DIR=$(G1125_TREE)/rtl \
   TEST_DIR=$(G1125_TREE)/tests SDC_DIR=constraints/1125 CHECKS_OUT=$(G1125)/checks \
+  lane_SYNTH_SDC=$(G1125_lane_SYNTH_SDC) \
   $(foreach level,$(LEVELS),$(level)_LAYOUT_SETTINGS="$(G1125_$(level)_LAYOUT)" \
     $(level)_LAYOUT_FILES="$(G1125_$(level)_FILES)")
 
@@ -52,16 +83,45 @@ $(G1125_TREE)/applied: $(G1125)/stamps/tree
 1125-partitions: $(G1125_TREE)/applied
 	$(MAKE) --no-print-directory -j2 1125-lane 1125-crosstalk
 
-1125-lane:
+1125-lane: $(G1125_TREE)/applied
 	$(G1125_MAKE) -j1 THREADS=4 def-lane views-lane gds-lane loop-timing
 
-1125-crosstalk:
+1125-crosstalk: $(G1125_TREE)/applied
 	$(G1125_MAKE) -j1 THREADS=4 def-crosstalk views-crosstalk gds-crosstalk
 
 1125-top: 1125-partitions
-	$(G1125_MAKE) THREADS=8 def-$(TOP) gds-top views-top flat-timing
+	$(G1125_MAKE) -j1 THREADS=8 def-$(TOP) gds-top views-top
+	$(MAKE) --no-print-directory $(G1125)/$(TOP)/flat_timing.txt
 
 1125-layout: 1125-top
+
+# FLAT TIMING
+# Every level's routed netlist and parasitics, each mode at each corner in a
+# session of its own. Every session runs, and the target fails at the end if
+# one of them found a negative slack or wrote no report.
+G1125_TOP_RESULTS = $(G1125)/$(TOP)/routed/orfs/results/asap7/$(TOP)/base
+G1125_FLAT_SETTINGS = RESULTS=$(abspath $(G1125_TOP_RESULTS)) SRAM_LIBS="$(SRAM_LIBS)" \
+  SDC_DIR=$(abspath constraints/1125) \
+  PARTITION_RESULTS="$(foreach part,$(PARTITIONS),$(abspath $(G1125)/$(part)/orfs/results/asap7/$(part)/base))"
+G1125_FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$(mode)_$(corner)))
+G1125_FLAT_REPORTS = $(addprefix $(G1125)/$(TOP)/flat_timing_,$(addsuffix .txt,$(G1125_FLAT_RUNS)))
+
+g1125_flat_settings = MODE=$(word 1,$(subst _, ,$1)) FLAT_CORNERS=$(word 2,$(subst _, ,$1)) FLAT_OUTPUT=flat_timing_$1.txt
+
+define g1125_flat
+-$(call layout_script,$(TOP),flow/top_flat_timing.tcl,flat_timing_$1.log,$(call g1125_flat_settings,$1) $(G1125_FLAT_SETTINGS),$(G1125)/$(TOP))
+
+endef
+
+$(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PARTITIONS),$(G1125)/$(part)/final.def) \
+    flow/top_flat_timing.tcl
+	rm -f $(G1125_FLAT_REPORTS) $@
+	$(foreach run,$(G1125_FLAT_RUNS),$(call g1125_flat,$(run)))
+	@for report in $(G1125_FLAT_REPORTS); do \
+	  test -s $$report || { echo "FAIL flat timing: no report $$report"; exit 1; }; done
+	cat $(G1125_FLAT_REPORTS) > $@.all
+	@if grep -E '^WORST .* -[0-9.]+ ps' $@.all; then echo "FAIL flat timing"; exit 1; fi
+	mv $@.all $@
 
 # OWN CHECKS
 # Scan shift through the placed levels, four-state reset of the synthesized
@@ -91,9 +151,12 @@ signoff-1125:
 1125-signoff-runs:
 	$(foreach config,$(G1125_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) &&) true
 
-# The static drop of each rail, partition and top added, against the
-# specification's 3%, and the SLVT share of every routed level
+# Setup and hold together at every partition port, the static drop of each
+# rail, partition and top added, against the specification's 3%, and the SLVT
+# share of every routed level
 routed-figures-1125:
+	python3 scripts/port_window.py $(BUILD)/signoff/lane-1125
+	python3 scripts/port_window.py $(BUILD)/signoff/crosstalk-1125
 	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-1125 $(BUILD)/signoff/lane-1125 $(BUILD)/signoff/crosstalk-1125
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/final.def --netlist $(G1125)/lane/synth.v --only slvt
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/final.def --netlist $(G1125)/crosstalk/synth.v --only slvt
@@ -112,7 +175,7 @@ release-1125:
 # The grade's folder beside those of release 1.0, with the grade's constraints
 HANDOFF_1125 = $(HANDOFF)/1125
 .PHONY: handoff-1125
-handoff-1125:
+handoff-1125: 1125-layout
 	rm -rf $(HANDOFF_1125)
 	$(foreach level,$(PARTITIONS),mkdir -p $(HANDOFF_1125)/$(level) && \
 	  cp $(G1125)/$(level)/final.gds $(HANDOFF_1125)/$(level)/$(level).gds && \

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Setup and hold slack together at every port of a partition, from a sign-off run's functional timing."""
 import argparse
+import math
 import sys
 from pathlib import Path
 
@@ -11,19 +12,26 @@ WINDOW_MIN_PS = 10.0
 
 def read_slacks(path, setup, hold):
     """Adds the worst setup and hold slack of each port path in one corner's table."""
-    port_paths = 0
+    port_paths = {"max": 0, "min": 0}
     with open(path) as table:
         for number, line in enumerate(table, 1):
             fields = line.rstrip("\n").split("\t")
             if fields[0] != "slack":
                 continue
-            if len(fields) != 7 or fields[1] not in ("max", "min"):
-                raise ValueError(f"{path}:{number}: unexpected slack line: {line.strip()}")
-            side, check, slack, endpoint, startpoint = fields[1], fields[2], float(fields[4]), fields[5], fields[6]
+            known = {"max": ("setup", "output setup"), "min": ("hold", "output hold")}
+            try:
+                if len(fields) != 7 or fields[2] not in known[fields[1]]:
+                    raise ValueError
+                slack = float(fields[4])
+                if not math.isfinite(slack):
+                    raise ValueError
+            except (KeyError, ValueError):
+                raise ValueError(f"{path}:{number}: unexpected slack line: {line.strip()}") from None
+            side, check, endpoint, startpoint = fields[1], fields[2], fields[5], fields[6]
             port = endpoint if check.startswith("output") else startpoint
             if "/" in port:
                 continue
-            port_paths += 1
+            port_paths[side] += 1
             if side == "max" and path.parent.name == SETUP_CORNER:
                 setup[port] = min(setup.get(port, slack), slack)
             elif side == "min":
@@ -46,8 +54,8 @@ def main():
         except (OSError, ValueError) as error:
             print(f"FAIL port window: {error}")
             return 1
-        if count == 0:
-            print(f"FAIL port window: no port path in {path}")
+        if count["max"] == 0 or count["min"] == 0:
+            print(f"FAIL port window: {path} has {count['max']} setup and {count['min']} hold port paths")
             return 1
 
     ports = sorted(setup.keys() | hold.keys())

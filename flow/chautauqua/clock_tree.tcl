@@ -265,6 +265,16 @@ foreach tap $taps {
   dict set delays [lindex $tap 3] {}
 }
 set step 17.0  ;# delay of one delay buffer, ps
+# CLOCK_TAP_LEAD (group:ps,...) holds a group's tap that much ahead of the
+# latest, for registers that launch the top's longest paths, or behind it
+# for a negative value.
+set leads [dict create]
+if { [info exists ::env(CLOCK_TAP_LEAD)] } {
+  foreach item [split $::env(CLOCK_TAP_LEAD) ,] {
+    lassign [split $item :] group lead
+    dict set leads $group $lead
+  }
+}
 set figures ""
 for { set round 1 } { 1 } { incr round } {
   estimate_parasitics -placement
@@ -279,7 +289,8 @@ for { set round 1 } { 1 } { incr round } {
   set counts {}
   foreach tap $taps latency $latencies {
     lassign $tap clock group partition inst
-    set count [expr { max(0, int(floor(($target - $latency) / $step + 0.5))) }]
+    set lead [expr { [dict exists $leads $group] ? [dict get $leads $group] : 0 }]
+    set count [expr { max(0, int(floor(($target - $lead - $latency) / $step + 0.5))) }]
     lappend counts $count
     append figures [format "  %-8s %-40s %7.1f ps  %2d delay buffers\n" $clock $group $latency \
       [llength [dict get $delays $inst]]]

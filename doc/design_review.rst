@@ -320,3 +320,59 @@ register addresses, the ports and ``crosstalk_freeze`` held up.
 
 Later work that changes the architecture gets the same review before its
 design work starts.
+
+Speed grade 1,125 MHz
+---------------------
+
+The faster grade of the final revision (``core_clk`` at 888.889 ps) was
+reviewed before its layout work started, against the paths of release 1.0.
+The review found G1 to G3, and the plan was fixed before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - The worst flat path of release 1.0 ends at a lane's FFE accumulator
+       (``u_lane3/u_ffe.accumulator[96]``, +9.8 ps, about +24 ps in the
+       lane's own run). It runs from register to register inside the lane,
+       so at 888.889 ps it loses all 52.3 ps, and a shorter top trunk, whose
+       derate is 14 to 20 ps of it, cannot close it. The plan had called none
+       of the worst paths logic depth.
+     - serious
+     - The LMS accumulators (FFE, echo, crosstalk) are named as logic depth
+       and must keep at least +15 ps in the lane's own run. Sizing and SLVT
+       came first, and one more LMS stage was held in reserve. Sizing was
+       enough: the 12-tap lane of the final revision, laid out again at the
+       faster clock, keeps its accumulators at +38 ps or more, so no RTL
+       change was made.
+     - the grade's lane and crosstalk runs (runs 16 and 17), flat timing
+   * - G2
+     - The first floorplan gave AXI 800 ps from pin to register. At
+       1,777.8 ps only 1,777.8 - 1,030 - 28 = 719.8 ps remain, setup
+       included.
+     - minor
+     - AXI has 700 ps in the grade, which the top's constraints give it
+       through the specified outside delay, and its registers stay at the
+       north pins.
+     - the grade's top run (run 17), AXI paths in its worst setup paths
+   * - G3
+     - A partition's share of a partition-to-partition path was written as
+       222 ps, but each partition's run charges the 28 ps setup uncertainty,
+       so 194 ps remain. The released crosstalk partition's lane-3 sample
+       port would keep a window of about 4 ps at the faster clock.
+     - minor
+     - 194 ps is written, every partition port must keep at least 10 ps of
+       setup and hold slack together (``scripts/port_window.py``), and the
+       crosstalk partition fences each aggressor's first delay-line
+       registers, like every other port register, against its lane's face.
+       Without the fences the first grade layout put them 75 to 130 um from
+       their pins and missed setup by 5 ps.
+     - ``scripts/port_window.py`` on the grade's lane and crosstalk runs
+       (runs 16 and 17)
+

@@ -30,16 +30,16 @@
     ],
     "plusargs": [
       "+test=echo_workload +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=echo_on +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=echo_toggle +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=echo_core_reset +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=echo_cfg_reset +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=echo_host +revision=final +cases=build/1125/tree/tests/cases",
       "+test=valid_gaps +revision=final +cases=build/1125/tree/tests/cases",
       "+test=skew +revision=final +cases=build/1125/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/1125/tree/tests/cases",
       "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=freeze +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=upstream_mode +revision=final +cases=build/1125/tree/tests/cases",
       "+test=tap_enable +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=core_reset +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=cfg_reset +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=wrapped_decisions +revision=final +cases=build/1125/tree/tests/cases",
       "+test=axi +revision=final +cases=build/1125/tree/tests/cases"
     ],
     "instance": "dut.u_crosstalk",

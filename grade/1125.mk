@@ -151,12 +151,15 @@ signoff-1125:
 1125-signoff-runs:
 	$(foreach config,$(G1125_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) &&) true
 
-# Setup and hold together at every partition port, the static drop of each
-# rail, partition and top added, against the specification's 3%, and the SLVT
-# share of every routed level
+# Setup and hold together at every partition port, the LMS accumulators'
+# setup slack in each partition's own run (at least 15 ps, review case G1),
+# the static drop of each rail, partition and top added, against the
+# specification's 3%, and the SLVT share of every routed level
 routed-figures-1125:
 	python3 scripts/port_window.py $(BUILD)/signoff/lane-1125
 	python3 scripts/port_window.py $(BUILD)/signoff/crosstalk-1125
+	python3 scripts/accumulator_slack.py $(BUILD)/signoff/lane-1125 --min 15
+	python3 scripts/accumulator_slack.py $(BUILD)/signoff/crosstalk-1125 --min 15
 	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-1125 $(BUILD)/signoff/lane-1125 $(BUILD)/signoff/crosstalk-1125
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/final.def --netlist $(G1125)/lane/synth.v --only slvt
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/final.def --netlist $(G1125)/crosstalk/synth.v --only slvt

@@ -1,11 +1,6 @@
 include = "signoff/crosstalk-1125.limits.toml"
 name = "crosstalk-1125"
 design = "designs/crosstalk-1125.json"
-# The mutant check proves a survivor equivalent within the tool's time-out.
-# At 41,000 cells one such proof (a Booth sign term, 5 s alone) ran out of
-# time while the run's other checks loaded the machine, so the partition's
-# time-outs are doubled.
-patience = 2
 
 [files]
 synth = "build/1125/crosstalk/synth.v"

@@ -350,8 +350,11 @@ The review found G1 to G3, and the plan was fixed before any run.
        came first, and one more LMS stage was held in reserve. Sizing was
        enough: the 12-tap lane of the final revision, laid out again at the
        faster clock, keeps its accumulators at +38 ps or more, so no RTL
-       change was made.
-     - the grade's lane and crosstalk runs (runs 16 and 17), flat timing
+       change was made. Flat timing keeps +3.1 ps at ``u_lane3``'s FFE
+       accumulator behind the top's trunk, so the reserve stage is the next
+       step if the grade needs more.
+     - the grade's lane and crosstalk runs (runs 16 and 17, checked by
+       ``scripts/accumulator_slack.py``), flat timing
    * - G2
      - The first floorplan gave AXI 800 ps from pin to register. At
        1,777.8 ps only 1,777.8 - 1,030 - 28 = 719.8 ps remain, setup
@@ -360,7 +363,8 @@ The review found G1 to G3, and the plan was fixed before any run.
      - AXI has 700 ps in the grade, which the top's constraints give it
        through the specified outside delay, and its registers stay at the
        north pins.
-     - the grade's top run (run 17), AXI paths in its worst setup paths
+     - the grade's top run and flat timing (run 17): the AXI paths keep
+       +121.2 ps of setup in flat timing at SS and +11.8 ps of hold at FF
    * - G3
      - A partition's share of a partition-to-partition path was written as
        222 ps, but each partition's run charges the 28 ps setup uncertainty,

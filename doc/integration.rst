@@ -148,3 +148,100 @@ database. The deskew SRAM is the ASAP7 platform's
 ``fakeregfile_32x46``, which has a timing view and an abstract but no layout,
 so the GDS holds an empty cell in its place and every figure that rests on it
 (read timing, power, DRC inside the macro) is an estimate.
+
+Speed grade 1,125 MHz
+---------------------
+
+The grade is the final revision for a 2.25 GS/s ADC. It has the final
+revision's function, RTL, outline, pins, layers and hand-off format, and it
+is laid out again at every level for the faster clocks. ``make signoff-1125``
+builds it into ``build/1125/`` and signs it off; ``make handoff`` (``make
+handoff-1125`` alone) writes its views to ``build/handoff/1125/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.0
+     - Speed grade 1,125 MHz
+   * - ``core_clk``
+     - 1.0625 GHz (941.176 ps)
+     - 1.125 GHz (888.889 ps)
+   * - ``cfg_clk``
+     - 531.25 MHz, half rate
+     - 562.5 MHz (1,777.778 ps), half rate
+   * - Scan shift
+     - 100 MHz
+     - 100 MHz
+   * - Outside delays at the top's pins
+     - ADC 380, upstream 420, decoder 470, AXI 1,030 ps
+     - the same
+   * - Lane ADC inputs
+     - 380 + 300 ps outside
+     - 380 + 1.2 x 157 = 568.4 ps outside
+   * - Lane upstream symbols
+     - 420 + 150 ps outside
+     - 420 + 1.2 x 230 = 696 ps outside
+   * - Ports between partitions and to the top's logic
+     - 75% of the period outside each partition
+     - the same: 222 ps inside, 194 ps after the setup uncertainty
+   * - AXI inside the top, each way
+     - 1,882.4 - 1,030 - 28 = 824.4 ps, less setup
+     - 1,777.8 - 1,030 - 28 = 719.8 ps, less setup (700 ps planned)
+   * - SRAM power
+     - 2.0 mW a macro
+     - 2.12 mW a macro
+   * - Power at TT on the workload (top, all levels)
+     - 74.0 mW
+     - 77.5 mW (run 17), each lane's SRAM counted at 2.12 mW
+   * - Static drop, worst rail, partition and top added
+     - 0.99%
+     - 1.06% (VSS: lane 0.69% and top 0.37%, run 17); VDD 1.01%
+
+Budgets from measured wires
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's lane budgets assumed 300 ps of top wire to an ADC port and
+150 ps to an upstream port. In its routed top the wires measure 31 to 157 ps
+to the ADC ports (pair 3 the longest) and 36 to 230 ps to the upstream ports
+(pair 2 the longest, from the notch's inner corner). The upstream assumption
+was therefore short by 80 ps on ``u_lane2``, whose own run did not cover its
+worst instance. In the grade every ADC and upstream port of the lane gets the
+outside delay plus the longest measured wire plus 20%, so the lane keeps
+320 ps from an ADC pin and 193 ps from an upstream pin, 165 ps after the
+setup uncertainty. The grade's lane keeps +8.7 ps of setup on
+``upstream_symbol[0]`` with its upstream port registers 22 to 29 um from
+their pins (run 17), where the input buffer and a hold buffer take part of
+the 165 ps.
+
+The ports between partitions keep the split of release 1.0: 25% of the
+period in the driving partition, 50% for the top's wire and 25% in the
+receiving one. Each partition's own run charges the 28 ps setup uncertainty
+against its 222 ps, so 194 ps remain. Every port of both partitions must keep
+at least 10 ps of setup and hold slack together (``scripts/port_window.py``
+on each partition's sign-off run).
+
+Layout differences
+~~~~~~~~~~~~~~~~~~
+
+- The lane is synthesized against release 1.0's constraints and sized for
+  888.889 ps by the layout's repair. Mapped at 888.889 ps, synthesis sized
+  for its own wire estimate and the lane came out 6.8% larger, 58.6% of the
+  core at the floorplan against the target of 54% within 3 points.
+- The crosstalk partition fences every port register at its pins, each
+  aggressor's first delay-line registers against its lane's face among them.
+- The lane repairs the slew of its scan enable tree with ``scan_en`` free
+  before detailed routing, since the functional constraints hold it at 0.
+- At the top, the clock taps of deskew streams 0 and 1 are held 80 ps ahead
+  of the others and that of stream 2 40 ps. Their registers launch the top's
+  longest paths, to the framer across the die, and capture only short paths
+  from their own lane. Stream 2 holds the top chain's first scan register,
+  which must stay within 44 ps of the mean clock arrival.
+- The clock tap of ``u_lane3`` is held 17 ps behind the others. The top's
+  ADC and scan pins of pair 3 lie about 230 um from that lane's inputs,
+  while every path that ``u_lane3`` launches keeps 62 ps or more.
+- The top takes out the hold buffers that repair at global route put on the
+  scan outputs, and repairs its routed wires aiming at 45 ps of setup: the
+  routed stage counts port delays from the register that was at the mean
+  clock arrival after the tree, and sign-off, which finds the mean on the
+  routed design, read one input wire 20 ps tighter than the flow did (run 16).

@@ -25,7 +25,7 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # aims at 45 ps, because the routed stage counts port delays from the
 # register that was at the mean clock arrival after the tree, and sign-off,
 # which finds the mean on the routed design, read the wire from scan_in[15]
-# to u_lane3 39 ps tighter.
+# to u_lane3 20 ps tighter (run 16).
 # At the top, the taps of deskew streams 0 and 1 are held 80 ps ahead of the
 # others and that of stream 2 40 ps. Their registers launch the top's longest
 # paths, across the die to the framer in the slot, which missed by 68 ps

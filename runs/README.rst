@@ -189,6 +189,24 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0 (base top's routes)
      - 0 router; drc passes
      - 718 (placed, own logic, as the base)
+   * - 16
+     - lane, crosstalk, chautauqua at 888.889 ps
+     - layout attempts, partial sign-off
+     - lane +7.5 to +9.5; crosstalk -5.0 to +8.8; top -68.4 to +35.6 (own)
+     - not recorded
+     - lane +0.8 to +4.4, crosstalk +3.4 to +6.7
+     - not recorded
+     - 0 router
+     - lane 2,869 synthesized at 888.889 ps (the kept layouts: run 17)
+   * - 17
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - whole sign-off from one clean checkout, flat timing
+     - +8.7, +6.1, +37.6 (own), +3.1 (flat)
+     - 0
+     - +1.1, +5.3, +11.8 (own), +12.2 (flat)
+     - 0; one edge one track over; two edges (free tracks)
+     - 0 router; drc passes
+     - 3,033 (lane, with SRAM), 5,864 (crosstalk), 785 (top, own logic)
 
 Records:
 
@@ -215,3 +233,8 @@ Records:
   release 1.0.
 - ``15-echo-rails.rst``: every echo tap driven to both rails, which catches
   run 13's last mutant survivor.
+- ``16-speed-grade-layout.rst``: the speed grade's layout attempts at each
+  level, and what each one changed.
+- ``17-speed-grade-signoff.rst``: the speed grade from one clean ``make
+  signoff-1125``, with the worst paths, flat timing, loop, power, drop and
+  SLVT shares of every level.

@@ -23,7 +23,8 @@ define handoff_top
 endef
 
 .PHONY: handoff handoff-base handoff-final
-handoff: handoff-base handoff-final
+# The speed grade's views go into a folder of their own (grade/1125.mk).
+handoff: handoff-base handoff-final handoff-1125
 
 handoff-base: $(addprefix views-,$(PARTITIONS)) views-top
 	rm -rf $(HANDOFF)/base

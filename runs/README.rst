@@ -207,6 +207,15 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0; one edge one track over; two edges (free tracks)
      - 0 router; drc passes
      - 3,033 (lane, with SRAM), 5,864 (crosstalk), 785 (top, own logic)
+   * - 18
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - release runs on run 17's build, release 1.1
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
 
 Records:
 
@@ -238,3 +247,5 @@ Records:
 - ``17-speed-grade-signoff.rst``: the speed grade from one clean ``make
   signoff-1125``, with the worst paths, flat timing, loop, power, drop and
   SLVT shares of every level.
+- ``18-speed-grade-release.rst``: release runs of the speed grade, release
+  1.1.

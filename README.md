@@ -8,7 +8,9 @@ modulo slicer behind a residual DFE, and writes one symbol per cycle into a
 deskew FIFO. The top aligns the four pairs on their markers and frames one
 symbol per pair per cycle (about 17 Gb/s raw) for the decoder. It is built
 hierarchically in ASAP7 at 1.0625 GHz: four instances of the `lane`
-partition, one `crosstalk` partition and the `chautauqua` top.
+partition, one `crosstalk` partition and the `chautauqua` top. A speed
+grade of the final revision runs at 1.125 GHz for a 2.25 GS/s ADC, in the
+same outline, pins and layers (release 1.1).
 
 ![Routed top, run 09](doc/chautauqua.png)
 
@@ -44,6 +46,28 @@ the new lane.
   layouts, views and netlists are identical to 97c26c6's. Later commits add
   final cases only (run 15); the layouts and views are unchanged.
 
+- **Speed grade 1,125 MHz.** The final revision is laid out again at every
+  level at `core_clk` 888.889 ps and `cfg_clk` 1,777.778 ps (levels
+  `lane-1125`, `crosstalk-1125` and `chautauqua-1125`, build folder
+  `build/1125/`), from the final revision's RTL with no change of its own.
+  One `make signoff-1125 SIGNOFF_FLAGS=--record` from a clean checkout of
+  commit 53bb01e built it, ran its own checks, flat timing at every corner
+  (+3.1 ps setup, +12.2 ps hold), the loop timing (+343.2 ps), the port
+  windows (15.4 ps or more) and the accumulators' slack (+37.4 ps or more),
+  and gave SIGNOFF PASS at all three levels (run 17). The crosstalk partition's mutant check
+  is at its bar: it reads 26 of 30 when the sign-off command's proof that
+  one Booth mutant changes no output finishes, and 25 of 30 when that proof
+  is cut off, which happened in three of seven runs of the same inputs.
+- **Release 1.1** is the speed grade on the build of commit 53bb01e. Release
+  runs (`make release-1125`: nothing open, the design's own bench alone for
+  mutants, figures compared with the record) give SIGNOFF PASS at
+  `lane-1125`, `crosstalk-1125` and `chautauqua-1125` (run 18). Release 1.0
+  is unchanged: the grade has build folders, stamps, constraints and
+  configurations of its own, and release 1.0's layouts rebuilt on this
+  machine give run 13's flat and loop timing to the tenth of a picosecond
+  (base +9.8 and +13.7 ps flat, loop +389.2 ps; final +5.6 and +13.7 ps,
+  loop +341.6 ps).
+
 The final lane reached its targets at the third of three attempts (run 12):
 the leanest arithmetic left it at 25,048 placed cells and 66.5% at the start
 with 20 FFE taps, synthesis for area returned the same netlist, and 12 FFE
@@ -63,39 +87,71 @@ e132bd3, run 09 on commit 1d3c694, runs 10 and 11 on commits e09224f and
 9b62b41 (base) and 97c26c6 (final), and run 15 on commit 46ed027, whose final
 cases drive every echo tap to both rails. Run 15 repeated the final levels'
 bench, coverage and mutant checks on the layouts of run 13; their other checks
-are run 13's.
+are run 13's. The speed grade's layout attempts (run 16) were made on commits
+af1fe53 to 4bd3565 and the working trees between them; its figures come from
+the clean build of commit 53bb01e (run 17), whose routed DEFs are identical to
+those of the clean builds of 00c2c7f, 4fa274e and bab5b2b, and its release runs
+(run 18) from that build.
 The picture above is `make pictures`' drawing of the routed base top (run 09,
 identical in run 13); the routed lanes and the crosstalk partition are beside
 the run records.
 
-| Target (specification) | Limit | Base revision | Final revision | Run |
-|---|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | 13 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | 13 |
-| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | 13 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | 13 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 13 |
-| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | 13 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 13 |
-| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 12, 13 |
-| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 13 |
-| Channels between partitions | <= 12 um | 10.8 um | the same | 13 |
-| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | 13 |
-| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | 13 |
-| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | 13 |
-| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | 13 |
-| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | 12, 13 |
-| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | 13, 15 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | 12, 13, 15 |
-| Equivalence | final netlist equal to the RTL | proved at every level | proved | 13 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 13 |
-| Reset | no control output unknown after reset | none at any level | none | 13 |
-| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | 13 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | 13 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | 13 |
-| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | 14 |
+| Target (specification) | Limit | Base revision | Final revision | Speed grade 1,125 MHz (run in brackets) | Run (release 1.0) |
+|---|---|---|---|---|---|
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | lane +8.7 ps, crosstalk +6.1 ps, top's own +37.6 ps; flat +3.1 ps (17) | 13 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | lane +1.1 ps, crosstalk +5.3 ps, top's own +11.8 ps; flat +12.2 ps; every partition port's setup and hold together 15.4 ps or more (17) | 13 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | 22 chains shift through (17) | 13 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | met at every level with the grade's budgets; port skew 4.2, 3.9, 18.3 ps (17) | 13 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (17) | 13 |
+| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | +343.2 ps at 888.889 ps (17) | 13 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 3 cycles (17) | 13 |
+| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 54.9% at the floorplan; 64.1% routed (17) | 12, 13 |
+| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 50.5% at the floorplan (17) | 13 |
+| Channels between partitions | <= 12 um | 10.8 um | the same | 10.8 um (17) | 13 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | the same (17) | 13 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | lane 30.0%, crosstalk 30.8%, top 17.6% (17) | 13 |
+| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | lane 0.69%, crosstalk 0.22%, top 0.39%; worst rail sum 1.06% (17) | 13 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 20,836, crosstalk 44,644, top 6,933 own (placed) (17) | 13 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | lane 0; crosstalk one edge one track over, top two edges, with free tracks (17) | 12, 13 |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lane 100% / 99.4%; crosstalk 100% / 96.0%; top 100% / 99.7% (17) | 13, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | lane 27/18, crosstalk 26/20, top 29/18 (17) | 12, 13, 15 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (17) | 13 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through (17) | 13 |
+| Reset | no control output unknown after reset | none at any level | none | none at any level (17) | 13 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's pins, pin order and outline at every level (0 changes) (17) | 13 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (sampled DRC windows) (17) | 13 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (17) | 13 |
+| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (18) | 14 |
 
 Open items, and what was noticed and left alone:
+
+- Speed grade: the crosstalk partition's mutant check is at its bar (26 of
+  30). The grade's bench and cases are locked to release 1.0's; the
+  partition runs the twelve that signed off release 1.0's partition, and no
+  locked run reaches more of the draw. One survivor, a Booth sign term, is
+  replaced when the sign-off command's proof shows that it changes no
+  output; that proof finished in three of six earlier runs of the same
+  inputs and in run 17's, and was cut off undecided in the others, which
+  then read 25 of 30 and failed (run 17). Two survivors change an output
+  that no locked case shows (victim 0's `correction_valid` reset value; a
+  delay-line valid bit that only skew and valid gaps together reach); a
+  better test needs a new case, which the lock does not allow in the grade.
+- Speed grade: flat timing keeps +3.1 ps at `u_lane3`'s FFE accumulator,
+  which keeps +38.3 ps or more in the lane's own run (review case G1). The
+  top's trunk, and `u_lane3`'s tap held 17 ps behind for the top's inputs
+  into that lane, take the rest. One more LMS stage is the fix held in
+  reserve; the lane's own run did not call for it (run 17).
+- Speed grade: the lane's upstream port registers stand 22 to 29 um from
+  their pins, and `upstream_symbol[1]` keeps +1.1 ps of hold at FF (a window
+  of 19.6 ps with its setup). Fencing them at the pins, as the crosstalk
+  partition does, is the next step for margin there.
+- Speed grade: global route leaves one gcell edge of the crosstalk partition
+  and two of the top one or two tracks over the adjusted capacity, each with
+  free tracks; detailed routing is clean at every level.
+- Speed grade: the top's routed repair counts port delays from the register
+  that was at the mean clock arrival after the tree, and read the wire from
+  `scan_in[15]` to `u_lane3` 20 ps better than sign-off in attempt 7; it therefore aims
+  at 45 ps (run 16).
 
 - The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
   budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
@@ -134,13 +190,16 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
+| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the speed grade's lock and design checks, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
 | `make signoff` | both revisions: every level to GDS and views, the own checks, flat timing, the loop timing, a whole sign-off run of each level (partitions first), and the summed drop and SLVT shares; `SIGNOFF_FLAGS=--record` records the runs' figures |
 | `make signoff-base`, `make signoff-final` | one revision of the above |
 | `make final` | the final revision: the patched tree, the final lane, and the top linked to it with its views and flat timing |
 | `make checks`, `make final-checks` | the own checks: scan shift through every chain, four-state reset, crosstalk adaptation bound, floorplan and scan targets |
-| `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final`, each with a `MANIFEST.txt` |
+| `make handoff` | the hand-off views of both revisions in `build/handoff/base` and `build/handoff/final`, and of the speed grade in `build/handoff/1125`, each with a `MANIFEST.txt` |
 | `make release` | `signoff run --release` at every level of both revisions, each into `build/release/LEVEL` |
+| `make signoff-1125` | the speed grade 1,125 MHz: release 1.0's routed DEFs (which hold the grade's outline and pins), every level of the final revision laid out again at 888.889 ps in `build/1125/`, the own checks, flat timing at every corner, the loop timing, a whole sign-off run of `lane-1125`, `crosstalk-1125` and `chautauqua-1125`, the port windows, the accumulators' slack, the summed drop and SLVT shares; `SIGNOFF_FLAGS=--record` records the runs' figures |
+| `make 1125-layout`, `make 1125-checks` | the grade's layouts with flat timing, and its own checks |
+| `make handoff-1125`, `make pictures-1125`, `make release-1125` | the grade's views in `build/handoff/1125`, its routed pictures in `runs/`, and `signoff run --release` at each of its levels |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`, and `cts-`, `route-`, `gds-`, `views-` for a partition) |
 | `make loop-timing`, `make cell-breakdown`, `make pictures` | the DFE loop's slack, the cells by unit, the routed pictures |

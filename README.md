@@ -45,7 +45,6 @@ the new lane.
   levels (run 14). The base levels ran on a clean build of 9b62b41 whose
   layouts, views and netlists are identical to 97c26c6's. Later commits add
   final cases only (run 15); the layouts and views are unchanged.
-
 - **Speed grade 1,125 MHz.** The final revision is laid out again at every
   level at `core_clk` 888.889 ps and `cfg_clk` 1,777.778 ps (levels
   `lane-1125`, `crosstalk-1125` and `chautauqua-1125`, build folder
@@ -54,10 +53,12 @@ the new lane.
   commit 53bb01e built it, ran its own checks, flat timing at every corner
   (+3.1 ps setup, +12.2 ps hold), the loop timing (+343.2 ps), the port
   windows (15.4 ps or more) and the accumulators' slack (+37.4 ps or more),
-  and gave SIGNOFF PASS at all three levels (run 17). The crosstalk partition's mutant check
-  is at its bar: it reads 26 of 30 when the sign-off command's proof that
-  one Booth mutant changes no output finishes, and 25 of 30 when that proof
-  is cut off, which happened in three of seven runs of the same inputs.
+  and gave SIGNOFF PASS at all three levels (run 17). Its views
+  (`make handoff-1125`) were built from that build's databases. The
+  crosstalk partition's mutant check is at its bar: it reads 26 of 30 when
+  the sign-off command's proof that one Booth mutant changes no output
+  finishes, and 25 of 30 when that proof is cut off, which happened in three
+  of eight runs of the same inputs (runs 17 and 18).
 - **Release 1.1** is the speed grade on the build of commit 53bb01e. Release
   runs (`make release-1125`: nothing open, the design's own bench alone for
   mutants, figures compared with the record) give SIGNOFF PASS at
@@ -130,9 +131,11 @@ Open items, and what was noticed and left alone:
   partition runs the twelve that signed off release 1.0's partition, and no
   locked run reaches more of the draw. One survivor, a Booth sign term, is
   replaced when the sign-off command's proof shows that it changes no
-  output; that proof finished in three of six earlier runs of the same
-  inputs and in run 17's, and was cut off undecided in the others, which
-  then read 25 of 30 and failed (run 17). Two survivors change an output
+  output; that proof finished in five of eight runs of the same inputs,
+  run 17's and run 18's among them, and was cut off undecided in the other
+  three, which then read 25 of 30 and failed (run 17). A run in which it is
+  cut off fails the partition's sign-off and, through its levels check, the
+  top's. Two survivors change an output
   that no locked case shows (victim 0's `correction_valid` reset value; a
   delay-line valid bit that only skew and valid gaps together reach); a
   better test needs a new case, which the lock does not allow in the grade.

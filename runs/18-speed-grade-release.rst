@@ -42,3 +42,26 @@ read 25 of 30 (run 17, README).
 
 Every level of the grade passes the release bars, so release 1.1 is marked on
 the build of commit 53bb01e.
+
+Release 1.0 after the grade
+---------------------------
+
+``make signoff`` then ran on a clean checkout whose build had been made at
+bab5b2b and which was updated to 53bb01e (the grade's pending list only, no
+input of release 1.0). It rebuilt both revisions of release 1.0, ran their
+own checks, flat and loop timing, and a whole sign-off run of each of the
+five levels, in 70 minutes of sign-off runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS lane: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   SIGNOFF PASS crosstalk: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS chautauqua: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS lane-final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS chautauqua-final: 31 passed; not applicable: antenna, rebuilt, faults
+   WORST func slow max 9.8 ps / WORST func fast min 13.7 ps    (flat timing, base)
+   WORST func slow max 5.6 ps / WORST func fast min 13.7 ps    (flat timing, final)
+
+Each run's record check found its 16 figures equal to run 13's, and the
+loop timing read +389.2 ps (base) and +341.6 ps (final), as in run 13.
+

@@ -64,10 +64,10 @@ the new lane.
   mutants, figures compared with the record) give SIGNOFF PASS at
   `lane-1125`, `crosstalk-1125` and `chautauqua-1125` (run 18). Release 1.0
   is unchanged: the grade has build folders, stamps, constraints and
-  configurations of its own, and release 1.0's layouts rebuilt on this
-  machine give run 13's flat and loop timing to the tenth of a picosecond
-  (base +9.8 and +13.7 ps flat, loop +389.2 ps; final +5.6 and +13.7 ps,
-  loop +341.6 ps).
+  configurations of its own, and `make signoff` on a clean checkout of
+  53bb01e rebuilt both revisions and gave SIGNOFF PASS at all five levels,
+  each with every recorded figure equal to run 13's (flat +9.8 and +5.6 ps,
+  loop +389.2 and +341.6 ps, as in run 13; run 18).
 
 The final lane reached its targets at the third of three attempts (run 12):
 the leanest arithmetic left it at 25,048 placed cells and 66.5% at the start

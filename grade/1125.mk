@@ -72,6 +72,29 @@ $(G1125_TREE)/applied: $(G1125)/stamps/tree
 	$(foreach patch,$(G1125_PATCHES),patch -s -p1 -d $(G1125_TREE) < $(patch) &&) true
 	touch $@
 
+# CASES OF RELEASE 1.2
+# Cases added to the final revision after its release, written by the model
+# into a copy of the patched tree and kept as a patch of their own, applied
+# after the final revision's. The released cases stay byte-identical, so the
+# patch may only add case folders.
+G1125_NEW_CASES =
+G1125_CASES_PATCH = grade/1125-cases.patch
+.PHONY: 1125-cases-patch
+1125-cases-patch:
+	@test -n "$(G1125_NEW_CASES)" || { echo "FAIL no new case is named"; exit 1; }
+	rm -rf $(G1125)/cases && mkdir -p $(G1125)/cases/a
+	cp -r rtl tb tests $(G1125)/cases/a/
+	patch -s -p1 -d $(G1125)/cases/a < eco/final.patch
+	cp -r $(G1125)/cases/a $(G1125)/cases/b
+	python3 model/make_cases.py --final --output $(G1125)/cases/b/tests/cases $(G1125_NEW_CASES)
+	cd $(G1125)/cases && { diff -ruN a b > cases.patch; test $$? -le 1; }
+	@cd $(G1125)/cases && for file in $$(sed -n 's|^+++ b/\([^\t ]*\).*|\1|p' cases.patch); do \
+	  case $$file in tests/cases/*/*.hex) ;; *) echo "FAIL the cases patch writes $$file"; exit 1;; esac; \
+	  test ! -e a/$$file || { echo "FAIL the cases patch changes the released $$file"; exit 1; }; done
+	{ echo "Cases of release 1.2, written by make 1125-cases-patch from model/make_cases.py."; \
+	  echo "Do not edit: change the model or the case and write the patch again."; \
+	  cat $(G1125)/cases/cases.patch; } > $(G1125_CASES_PATCH)
+
 # LAYOUT
 # The partitions side by side at four threads each, then the top at eight.
 # The thread counts are fixed, so that a clean build repeats these results.

@@ -5,7 +5,8 @@ source $::env(FLOW_DIR)/floorplan_util.tcl
 # register placed across the partition spends it on wire. Every register that
 # an input port feeds, or that drives an output port, through buffers only,
 # gets a fence along the stretch of the die edge where its pins lie. Clock and
-# scan ports are left out.
+# scan ports are left out, and where PORT_REGISTER_PREFIXES is set, every port
+# whose name starts with none of them.
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -14,6 +15,7 @@ set depth $::env(PORT_REGISTER_DEPTH)
 set density 0.4
 set cluster_gap 10.0
 set most_registers 4  ;# an input that feeds more is a broadcast, not a port register
+set port_prefixes [expr { [info exists ::env(PORT_REGISTER_PREFIXES)] ? $::env(PORT_REGISTER_PREFIXES) : "" }]
 
 proc is_register { inst } {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
@@ -86,6 +88,15 @@ foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
   if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [string match scan_* $name] } {
+    continue
+  }
+  set wanted [expr { [llength $port_prefixes] == 0 }]
+  foreach prefix $port_prefixes {
+    if { [string first $prefix $name] == 0 } {
+      set wanted 1
+    }
+  }
+  if { !$wanted } {
     continue
   }
   if { [$bterm getIoType] == "INPUT" } {

@@ -26,6 +26,10 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # register that was at the mean clock arrival after the tree, and sign-off,
 # which finds the mean on the routed design, read the wire from scan_in[15]
 # to u_lane3 20 ps tighter (run 16).
+# The lane fences its upstream port registers at their pins as well: release
+# 1.1 left them 22 to 29 um away. The input paths are then all hold padding,
+# and at the first layout upstream_symbol[0] kept 8.7 ps of setup and 2.9 ps
+# of hold at the worst corners, a window of 11.6 ps (release 1.1: 19.6 ps).
 # At the top, the taps of deskew streams 0 and 1 are held 80 ps ahead of the
 # others and that of stream 2 40 ps. Their registers launch the top's longest
 # paths, across the die to the framer in the slot, which missed by 68 ps
@@ -36,8 +40,10 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # held 17 ps behind: the top's ADC and scan pins lie 230 um from lane 3's
 # inputs, which kept under 5 ps, while every path that lane 3 launches kept
 # 62 ps or more.
-G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl
-G1125_lane_FILES         = flow/scan_enable_tree.tcl
+G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl \
+                           POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
+                           PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16
+G1125_lane_FILES         = flow/scan_enable_tree.tcl flow/port_placement.tcl
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16
 G1125_crosstalk_FILES    = flow/port_placement.tcl
 G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lane3:-17 \

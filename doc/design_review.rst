@@ -380,3 +380,62 @@ The review found G1 to G3, and the plan was fixed before any run.
      - ``scripts/port_window.py`` on the grade's lane and crosstalk runs
        (runs 16 and 17)
 
+
+Spare cells and release 1.2
+---------------------------
+
+The plan for spare cells in the speed grade and for the bench's open gaps was
+reviewed against release 1.1 before any change, hunting faults that would fail
+a target, a sign-off check or the purpose of the spares. The review found S1
+to S3, and the plan was fixed before any run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Every design already has the twelve bench runs that sign-off allows,
+       and an extra bench counts for mutants but not at a release. New cases
+       added as extra benches would lift the crosstalk partition to 27 or 28
+       of 30 in ``make signoff-1125``, while the release run would still
+       count release 1.1's twelve runs and read 25 of 30 whenever the proof
+       of the Booth sign mutant is cut off.
+     - serious
+     - A new case enters a level's twelve runs by replacing a run, and it
+       repeats that run's released stimulus and checks before its own. Every
+       run is tried against every drawn mutant, so that nothing caught
+       before is lost.
+     - the crosstalk partition's release run, counted without the proof's
+       replacement, and the run-by-mutant trial
+   * - S2
+     - Spare scan flops on ``core_clk`` with scan enable tied low would be
+       taken into a chain by the stitch, load their tied D in shift and cut
+       the chain. Left out of the stitch, they would fail the scan shift and
+       coverage checks, and a flop that a fix uses later would sit on no
+       chain.
+     - serious
+     - Spare flops have scan enable on ``scan_en`` and scan input in the
+       chain of their own clock where they stand, and only D is tied. The 22
+       chains keep their number and take new lengths. In the top,
+       ``core_clk`` spares are on chain 20 and one ``cfg_clk`` spare per
+       cluster near the host region is on chain 21.
+     - the scan shift check through every chain at every level, and the
+       floorplan check's scan coverage
+   * - S3
+     - At 1.5 to 2% of the top's own cell area there would be about six
+       clusters, but the top's logic lies along 335 um of channel and edge
+       strips, so the 20 um reach needs 16 or more. The west margin's rows
+       are narrower than a scan flop, the slot's fence is exclusive, and
+       pair 0's ADC buffers lie more than 20 um from any channel cluster.
+     - serious
+     - The top's amount follows from the reach. Clusters inside a fence
+       belong to its group, and the fence is sized to hold them. Where a row
+       can't hold a flop, a gate-only group serves and the nearest flop of
+       the same clock is reported.
+     - ``scripts/spare_reach.py`` at every level, seen to fail on a layout
+       with a cluster removed, and the spare counts and areas in the README

@@ -48,6 +48,10 @@ CLOCK_TREE_OPTIONS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -ma
 # mends them after the route.
 ROUTED_REPAIR = tools/routed_repair.tcl
 
+# Edges that global route leaves over the adjusted capacity, read from the
+# stage's log: $(call route_overflow,LOGS) fails on any at the end of a log.
+route_overflow = python3 tools/route_overflow.py $1
+
 # $(call layout_late,LEVEL,ORFS TARGETS) runs the stages from the clock tree on
 define layout_late
 	$(call layout,$1,$2,flow/route.mk,CTS_ARGS="$(CLOCK_TREE_OPTIONS)" \

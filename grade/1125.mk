@@ -180,11 +180,14 @@ signoff-1125:
 1125-signoff-runs:
 	$(foreach config,$(G1125_CONFIGS),signoff run signoff/$(config).toml $(SIGNOFF_FLAGS) &&) true
 
-# Setup and hold together at every partition port, the LMS accumulators'
-# setup slack in each partition's own run (at least 15 ps, review case G1),
-# the static drop of each rail, partition and top added, against the
-# specification's 3%, and the SLVT share of every routed level
+# Global route overflow at every level, setup and hold together at every
+# partition port, the LMS accumulators' setup slack in each partition's own
+# run (at least 15 ps, review case G1), the static drop of each rail,
+# partition and top added, against the specification's 3%, and the SLVT
+# share of every routed level
 routed-figures-1125:
+	$(call route_overflow,$(foreach part,$(PARTITIONS),$(G1125)/$(part)/orfs/logs/asap7/$(part)/base/5_1_grt.log) \
+	  $(G1125)/$(TOP)/routed/orfs/logs/asap7/$(TOP)/base/5_1_grt.log)
 	python3 scripts/port_window.py $(BUILD)/signoff/lane-1125
 	python3 scripts/port_window.py $(BUILD)/signoff/crosstalk-1125
 	python3 scripts/accumulator_slack.py $(BUILD)/signoff/lane-1125 --min 15

@@ -36,7 +36,7 @@
       "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
       "+test=freeze +revision=final +cases=build/1125/tree/tests/cases",
       "+test=upstream_mode +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=tap_enable +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=enable_timing +revision=final +cases=build/1125/tree/tests/cases",
       "+test=core_reset +revision=final +cases=build/1125/tree/tests/cases",
       "+test=cfg_reset +revision=final +cases=build/1125/tree/tests/cases",
       "+test=wrapped_decisions +revision=final +cases=build/1125/tree/tests/cases",

@@ -39,7 +39,7 @@
       "+test=skew +revision=final +cases=build/1125/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/1125/tree/tests/cases",
       "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=tap_enable +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=enable_timing +revision=final +cases=build/1125/tree/tests/cases",
       "+test=axi +revision=final +cases=build/1125/tree/tests/cases"
     ],
     "instance": "dut.u_lane0",

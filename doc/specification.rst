@@ -326,6 +326,42 @@ symbols ``j <= k - Δ``:
 A host write to an accumulator in the cycle of an LMS update wins, and that
 update is lost.
 
+A tap's adaptation enable bit is read in the cycle that writes its update to
+the accumulator, not when the symbol is taken. A write of an enable register
+therefore applies to every update written after the register holds the new
+value, including the updates of symbols already in the LMS pipeline. The
+register takes the value two core edges after the register-bus select, and
+``s_axi_bvalid`` rises at the first ``cfg_clk`` edge after the master has
+registered its completion (select + 4), three or four core cycles later. A
+tap whose bit is cleared takes its last update at the latest at the edge that
+writes the register, so it no longer changes once the write's response has
+come back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bit read at
+     - Register written
+     - ``s_axi_bvalid`` rises
+   * - ``FFE_ENABLE``, ``DFE_ENABLE``
+     - lane edge 24, with the quantized error of edge 23
+     - select + 2
+     - select + 5 or 6
+   * - ``ECHO_ENABLE`` (final revision)
+     - lane edge 24, after the steps registered at edge 23
+     - select + 2
+     - select + 5 or 6
+   * - ``FILTER_ENABLE``
+     - crosstalk edge 25, with the error registered at edge 24
+     - select + 2
+     - select + 5 or 6
+
+A test case that writes an enable register while updates are in flight
+keeps the cleared taps' updates out of the 32 core cycles after the write's
+action (the access bound of the test cases), because the landing cycle is
+free within them, and has the next updates in flight right after that bound.
+
 The DFE's taps 1 and 2 are used at edge 21, one edge later than taps 3 and 4,
 so they are read from copies of their accumulators registered at edge 20.
 That keeps Δ = 5 for all four. The echo coefficients are read in the cycle
@@ -604,7 +640,8 @@ AXI4-Lite slave
 - A sticky bit that is written with 1 in the cycle of a new event stays set.
 - A write reaches its core register within 16 core cycles of its acceptance.
   The test cases change registers under traffic only in stretches of invalid
-  ADC words, where the exact cycle does not matter.
+  ADC words on the pairs that the write affects, where the exact cycle does
+  not matter.
 - A host write of a tap that is adapting takes the written value. Updates
   still in the LMS pipeline are then added to it.
 

@@ -83,7 +83,7 @@ $(G1125_TREE)/applied: $(G1125)/stamps/tree
 # into a copy of the patched tree and kept as a patch of their own, applied
 # after the final revision's. The released cases stay byte-identical, so the
 # patch may only add case folders.
-G1125_NEW_CASES =
+G1125_NEW_CASES = enable_timing
 G1125_CASES_PATCH = grade/1125-cases.patch
 .PHONY: 1125-cases-patch
 1125-cases-patch:

@@ -50,7 +50,8 @@ class Crosstalk:
             number, tap = divmod(word - TAP, TAPS)
             victim = number // 3
             # the model cannot place a host write between LMS updates that are still in flight
-            if any(update[1][number % 3 * TAPS + tap] for update in self.pending[victim]):
+            enabled = self.filter_enable >> number & 1
+            if enabled and any(update[1][number % 3 * TAPS + tap] for update in self.pending[victim]):
                 raise RuntimeError("crosstalk tap written while an update is pending")
             self.taps[number, tap] = wrap(data, 20)
 
@@ -72,12 +73,15 @@ class Crosstalk:
             return int(self.changed[number, tap])
         return -(1 << 30)
 
+    # A filter's enable is read when an update is written to its taps, so a cleared bit also
+    # stops the updates still in the pipeline.
     def settle(self, victim, index):
         queue = self.pending[victim]
         first = 3 * victim
+        enables = np.array([(self.filter_enable >> (first + position)) & 1 for position in range(3)])
         while queue and queue[0][0] <= index - DELAY:
             symbol, update = queue.popleft()
-            update = update.reshape(3, TAPS)
+            update = update.reshape(3, TAPS) * enables[:, None]
             block = self.taps[first : first + 3]
             np.clip(block + update, ACCUMULATOR_MIN, ACCUMULATOR_MAX, out=block)
             self.changed[first : first + 3][update != 0] = symbol + DELAY
@@ -112,6 +116,4 @@ class Crosstalk:
         if freeze or sign == 0 or not self.adapt_enable:
             return
         delta = lms_delta(regressors, exponent, self.step)
-        enables = np.repeat([(self.filter_enable >> (3 * victim + position)) & 1
-                             for position in range(3)], TAPS)
-        self.pending[victim].append((index, -sign * delta * enables))
+        self.pending[victim].append((index, -sign * delta))

@@ -120,16 +120,19 @@ class Lane:
         elif word == MONITOR_HIGH:
             self.monitor_high = data & 0xFFFFFF
         elif FFE_TAP <= word < FFE_TAP + self.ffe_taps:
-            self._write_tap(self.ffe, self.ffe_pending, word - FFE_TAP, data)
+            self._write_tap(self.ffe, self.ffe_pending, word - FFE_TAP, data,
+                            self.ffe_enable >> (word - FFE_TAP) & 1)
         elif DFE_TAP <= word < DFE_TAP + DFE_TAPS:
-            self._write_tap(self.dfe, self.dfe_pending, word - DFE_TAP, data)
+            self._write_tap(self.dfe, self.dfe_pending, word - DFE_TAP, data,
+                            self.dfe_enable >> (word - DFE_TAP) & 1)
         elif ECHO_TAP <= word < ECHO_TAP + ECHO_TAPS and self.final:
-            self._write_tap(self.echo, self.echo_pending, word - ECHO_TAP, data)
+            self._write_tap(self.echo, self.echo_pending, word - ECHO_TAP, data,
+                            self.echo_enable >> (word - ECHO_TAP) & 1)
 
     @staticmethod
-    def _write_tap(accumulators, pending, index, data):
+    def _write_tap(accumulators, pending, index, data, enabled):
         # the model cannot place a host write between LMS updates that are still in flight
-        if any(update[1][index] for update in pending):
+        if enabled and any(update[1][index] for update in pending):
             raise RuntimeError("tap written while an update is pending")
         accumulators[index] = wrap(data, 20)
 
@@ -167,17 +170,26 @@ class Lane:
         return 0
 
     # LMS
+    # The tap enables are read when an update is written to its accumulator, not when its
+    # symbol is taken, so a cleared bit also stops the updates still in the pipeline. Here an
+    # update is written when it joins the coefficient, which for the DFE and echo taps comes
+    # earlier than the RTL's edge 24, so cases keep the cleared taps quiet around the write.
     @staticmethod
-    def _apply_due(accumulators, pending, changed, index, delay):
+    def _apply_due(accumulators, pending, changed, index, delay, enable):
+        mask = (enable >> np.arange(len(accumulators))) & 1
         while pending and pending[0][0] <= index - delay:
             symbol, update = pending.popleft()
+            update = update * mask
             np.clip(accumulators + update, ACCUMULATOR_MIN, ACCUMULATOR_MAX, out=accumulators)
             changed[update != 0] = symbol + delay
 
     def settle(self, index):
-        self._apply_due(self.ffe, self.ffe_pending, self.ffe_changed, index, FFE_DELAY)
-        self._apply_due(self.dfe, self.dfe_pending, self.dfe_changed, index, DFE_DELAY)
-        self._apply_due(self.echo, self.echo_pending, self.echo_changed, index, ECHO_DELAY)
+        self._apply_due(self.ffe, self.ffe_pending, self.ffe_changed, index, FFE_DELAY,
+                        self.ffe_enable)
+        self._apply_due(self.dfe, self.dfe_pending, self.dfe_changed, index, DFE_DELAY,
+                        self.dfe_enable)
+        self._apply_due(self.echo, self.echo_pending, self.echo_changed, index, ECHO_DELAY,
+                        self.echo_enable)
 
     def last_change(self, word):
         if FFE_TAP <= word < FFE_TAP + self.ffe_taps:
@@ -241,16 +253,13 @@ class Lane:
         # LMS UPDATES
         if update:
             delta = lms_delta(window, exponent, self.ffe_step)
-            mask = (self.ffe_enable >> np.arange(self.ffe_taps)) & 1
-            self.ffe_pending.append((index, -sign * delta * mask))
+            self.ffe_pending.append((index, -sign * delta))
             regressors = np.array(decisions, dtype=np.int64)
             delta = lms_delta(regressors, exponent, self.dfe_step)
-            mask = (self.dfe_enable >> np.arange(DFE_TAPS)) & 1
-            self.dfe_pending.append((index, sign * delta * mask))
+            self.dfe_pending.append((index, sign * delta))
             if echo_active:
                 delta = lms_delta(2 * upstream - 3, exponent, self.echo_step)
-                mask = (self.echo_enable >> np.arange(ECHO_TAPS)) & 1
-                self.echo_pending.append((index, -sign * delta * mask))
+                self.echo_pending.append((index, -sign * delta))
 
         # MONITOR
         if valid:

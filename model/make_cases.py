@@ -1184,11 +1184,168 @@ def case_echo_workload(final=True):
     return builder
 
 
+# ENABLE WRITES WITH UPDATES IN FLIGHT
+# A write lands at most ACCESS_CYCLES lines after its action. An update of symbol j is written at
+# lane edge 24 of its word (crosstalk edge 25), so its fate depends on the landing cycle when
+# j + 24 falls in the action line's span. The tested pair stops updating over that span and
+# starts again at once, so the first update that a cleared bit must stop is written one or two
+# cycles after the slowest write the bound allows.
+UPDATE_EDGE = 24
+ENABLE_SPAN_BEFORE = UPDATE_EDGE - 1
+ENABLE_SPAN_AFTER = ACCESS_CYCLES + 1 - UPDATE_EDGE
+ENABLE_TEST_SPACING = 400
+
+
+@dataclass
+class EnableTest:
+    register: str
+    pair: int          # pair whose words stop before the write, the victim for a filter
+    write: tuple       # (address, data)
+    taps: list         # addresses of the taps whose bits the write clears
+    echo: bool = False
+    edge: int = UPDATE_EDGE
+
+    @property
+    def late(self):
+        return self.edge - UPDATE_EDGE
+
+
+def enable_tests():
+    lane_ffe = (1 << FFE_TAPS) - 1
+    filters = 0xFFF & ~(1 << 7) & ~(1 << 8)
+    return [
+        EnableTest("FFE_ENABLE", 2, (lane_address(2, lane.FFE_ENABLE), lane_ffe & ~(1 << 3) & ~(1 << 8)),
+                   [lane_address(2, lane.FFE_TAP + 3), lane_address(2, lane.FFE_TAP + 8)]),
+        EnableTest("DFE_ENABLE", 3, (lane_address(3, lane.DFE_ENABLE), 0x5),
+                   [lane_address(3, lane.DFE_TAP + 1), lane_address(3, lane.DFE_TAP + 3)]),
+        EnableTest("ECHO_ENABLE", 0, (lane_address(0, lane.ECHO_ENABLE), 0xFFFFFF & ~(1 << 2) & ~(1 << 17)),
+                   [lane_address(0, lane.ECHO_TAP + 2), lane_address(0, lane.ECHO_TAP + 17)], echo=True),
+        EnableTest("FILTER_ENABLE", 1, (crosstalk_address(crosstalk.FILTER_ENABLE),
+                                        filters & ~(1 << 3) & ~(1 << 5)),
+                   [crosstalk_address(crosstalk.TAP + 4 * number + tap) for number in (3, 5)
+                    for tap in range(4)], edge=UPDATE_EDGE + 1),
+    ]
+
+
+def check_enable_span(builder, tests, lines):
+    """Every tested pair takes no update whose write could fall on either side of the landing,
+    and takes one soon after the span, which the cleared bits must stop."""
+    def check(result):
+        for test, line in zip(tests, lines):
+            pair = test.pair
+            updating = result.valid[pair] & ~result.held[pair] & (result.errors[pair] != 0)
+            if test.echo:
+                updating &= result.echo_active[pair]
+            first = line - ENABLE_SPAN_BEFORE - test.late
+            last = line + ENABLE_SPAN_AFTER - test.late
+            inside = np.flatnonzero(updating[first : last + 1])
+            if len(inside):
+                raise CaseError(f"{test.register} write at {line}: pair {pair} updates at "
+                                f"symbol {first + int(inside[0])}")
+            after = np.flatnonzero(updating[last + 1 :])
+            if not len(after) or after[0] > 8:
+                raise CaseError(f"{test.register} write at {line}: no update in flight after it")
+            symbol = last + 1 + int(after[0])
+            written = symbol + test.edge
+            builder.enable_report.append(
+                f"{test.register} at line {line}: pair {pair} quiet for symbols {first} to "
+                f"{last}, first stopped update from symbol {symbol}, written {written - line} "
+                f"cycles after the action")
+    return check
+
+
+def case_enable_timing(final=True):
+    """tap_enable as released, then one write of each adaptation enable register while the
+    lanes and the crosstalk partition adapt."""
+    released = case_tap_enable(final)
+    released_stimulus = released.stimulus()
+    span = released.lines
+    tuning = Tuning(period=1024, missed_limit=15)
+    sweep = booth_sweep_layout(BOOTH_SWEEP_START, tuning.monitor_window)
+
+    # RELEASED STIMULUS AND CHECKS
+    # The released end-of-case read runs with every pair idle, and the traffic waits for it.
+    final_reads = released.final_reads()
+    mode_line = span - TAIL + 80 + ACCESS_CYCLES * len(final_reads) + 8
+    resume = mode_line + 100
+    tests_start = resume + 400
+    test_count = 4
+    held_reads = 18
+    last_read = tests_start + (test_count - 1) * ENABLE_TEST_SPACING + 240
+    lines = last_read + ACCESS_CYCLES * held_reads + 8 - 80 + TAIL
+    builder = CaseBuilder("enable_timing", lines, base_settings(), 108, tuning, final)
+    builder.place_markers(400)
+    builder.gap(range(PAIRS), 1000, 330)
+    ffe = lane_address(1, lane.FFE_TAP + 5)
+    last = lane_address(1, lane.FFE_TAP + FFE_TAPS - 1)
+    cross = [crosstalk_address(crosstalk.TAP + 4 * held + tap) for held in (7, 8) for tap in range(4)]
+    writes = [(lane_address(1, lane.FFE_ENABLE), ((1 << FFE_TAPS) - 1) & ~(1 << 5) & ~(1 << (FFE_TAPS - 1))),
+              (ffe, builder.initial_tap(ffe) + 0x2A5),
+              (last, 0),
+              (crosstalk_address(crosstalk.FILTER_ENABLE), 0xFFF & ~(1 << 7) & ~(1 << 8))]
+    writes += [(address, builder.initial_tap(address) + 0x155 * (tap % 4 + 1))
+               for tap, address in enumerate(cross)]
+    builder.configure(1040, writes)
+    builder.read(1700, 1, [ffe, last, lane_address(1, lane.FFE_ENABLE),
+                           crosstalk_address(crosstalk.FILTER_ENABLE)] + cross)
+    sweep_booth_digits(builder, sweep)
+    builder.valid[:, span - TAIL : resume] = False
+    builder.read(span - TAIL + 80, 10, final_reads)
+
+    # UPSTREAM MODE FOR THE ECHO TAPS
+    builder.echo_reads = True
+    builder.set_mode(mode_line, 1)
+
+    # ONE WRITE OF EACH ENABLE REGISTER
+    tests = enable_tests()
+    action_lines = []
+    builder.enable_report = []
+    for number, test in enumerate(tests):
+        line = tests_start + number * ENABLE_TEST_SPACING
+        action_lines.append(line)
+        builder.gap([test.pair], line - ENABLE_SPAN_BEFORE - test.late,
+                    ENABLE_SPAN_BEFORE + test.late)
+        builder.configure(line, [test.write])
+        builder.read(line + READ_GUARD + 8, 11 + number, test.taps + [test.write[0]])
+
+    # the cleared taps again, after every test
+    held = [address for test in tests for address in test.taps + [test.write[0]]]
+    if len(held) != held_reads:
+        raise CaseError(f"{len(held)} reads after the tests")
+    builder.read(last_read, 15, held)
+    builder.check = check_enable_span(builder, tests, action_lines)
+    builder.finish(builder.lines - TAIL)
+    report = builder.report
+    builder.report = lambda: report() + builder.enable_report
+
+    # the released lines as they were drawn, so that the first part repeats tap_enable
+    prefix = span - builder.first
+    builder.data[:, :prefix] = released.data[:, :prefix]
+    generate = builder.stimulus
+
+    def stimulus():
+        built = generate()
+        built.samples[:, : 2 * span] = released_stimulus.samples
+        built.upstream[:, :span] = released_stimulus.upstream
+        # the released end-of-case read keeps its line under a group of its own
+        operand = built.operand[: span - 1].copy()
+        operand[span - TAIL + 80] = 0
+        same = ((built.valid[:, : span - 1] == released_stimulus.valid[:, : span - 1]).all()
+                and (built.action[: span - 1] == released_stimulus.action[: span - 1]).all()
+                and (operand == released_stimulus.operand[: span - 1]).all())
+        if not same:
+            raise CaseError("the first part differs from tap_enable")
+        return built
+
+    builder.stimulus = stimulus
+    return builder
+
+
 CASE_LIST = [case_workload, case_valid_gaps, case_skew, case_marker_loss, case_overflow,
              case_freeze, case_upstream_mode, case_tap_enable, case_core_reset, case_cfg_reset,
              case_wrapped_decisions]
 ECHO_CASES = [case_echo_on, case_echo_toggle, case_echo_core_reset, case_echo_cfg_reset,
-              case_echo_host, case_echo_workload]
+              case_echo_host, case_echo_workload, case_enable_timing]
 
 
 def robust(builder, folder):

@@ -167,10 +167,17 @@ Open items, and what was noticed and left alone:
   top's own from +15.6 to +13.7 ps when the corner fix moved the crosstalk
   register pins, while their setup margins grew by 4.7 and 39 ps. Tries to
   move the margin back cost more setup than they gained (run 09).
-- The RTL applies a change of `FFE_ENABLE` or `ECHO_ENABLE` when it writes an
-  update, the model when it takes the symbol; the specification does not say
-  which holds, and no case writes an enable while updates are in flight
-  (run 12).
+- The specification now says that an adaptation enable bit is read when an
+  update is written to its tap, as the RTL does, so a cleared tap no longer
+  changes once the write's response has come back; the model follows it and
+  writes every released case unchanged. The speed grade's case
+  `enable_timing` (in place of `tap_enable` at every level) writes each enable
+  register while updates are in flight. Its first update that a cleared bit
+  must stop is written 34 to 37 cycles after the write's action, just past
+  the 32-cycle access bound of the cases. The bench's writes answer 10 to 14
+  cycles after their action, so those updates come 20 to 27 cycles after the
+  response: an enable held back 24 cycles fails the case, and one that lets
+  updates through for less than about 20 cycles after the response passes it.
 - Mutant survivors of the base revision are listed in runs 04 and 09; the
   base revision's benches are frozen, so their better tests live only in the
   final revision's cases (run 12).

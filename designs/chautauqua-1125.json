@@ -48,9 +48,9 @@
       "+test=echo_cfg_reset +revision=final +cases=build/1125/tree/tests/cases",
       "+test=echo_host +revision=final +cases=build/1125/tree/tests/cases",
       "+test=valid_gaps +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=skew +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=skew_sweep +revision=final +cases=build/1125/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=overflow_rails +revision=final +cases=build/1125/tree/tests/cases",
       "+test=enable_timing +revision=final +cases=build/1125/tree/tests/cases",
       "+test=axi +revision=final +cases=build/1125/tree/tests/cases"
     ],

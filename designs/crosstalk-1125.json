@@ -31,9 +31,9 @@
     "plusargs": [
       "+test=echo_workload +revision=final +cases=build/1125/tree/tests/cases",
       "+test=valid_gaps +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=skew +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=skew_sweep +revision=final +cases=build/1125/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=overflow_rails +revision=final +cases=build/1125/tree/tests/cases",
       "+test=freeze +revision=final +cases=build/1125/tree/tests/cases",
       "+test=upstream_mode +revision=final +cases=build/1125/tree/tests/cases",
       "+test=enable_timing +revision=final +cases=build/1125/tree/tests/cases",

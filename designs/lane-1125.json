@@ -38,7 +38,7 @@
       "+test=valid_gaps +revision=final +cases=build/1125/tree/tests/cases",
       "+test=skew +revision=final +cases=build/1125/tree/tests/cases",
       "+test=marker_loss +revision=final +cases=build/1125/tree/tests/cases",
-      "+test=overflow +revision=final +cases=build/1125/tree/tests/cases",
+      "+test=overflow_rails +revision=final +cases=build/1125/tree/tests/cases",
       "+test=enable_timing +revision=final +cases=build/1125/tree/tests/cases",
       "+test=axi +revision=final +cases=build/1125/tree/tests/cases"
     ],

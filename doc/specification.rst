@@ -857,6 +857,81 @@ clock gate opens on an update or a host write. The taps, ``ECHO_ENABLE`` and
 ``echo_step`` take their reset values on a core reset, and the top's
 ``upstream_mode`` clears, so the estimate is zero after every core reset.
 
+Cases of the speed grade
+------------------------
+
+The speed grade runs the final revision's locked cases and three cases added
+in release 1.2. They are written by ``model/make_cases.py`` when named and kept in
+``grade/1125-cases.patch`` (``make 1125-cases-patch``), which only adds case
+folders. A level has twelve bench runs, so a new case takes the place of a
+released one. It therefore begins with that case, line for line, with the same
+configuration blocks and reads, and goes on after it. Its closing read becomes
+another group, the next part keeps every ADC valid low until that read is
+surely done, and the released decoder words open a segment whose length is
+exact. The generator compares the first part with the released case's files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Cycles
+     - Contents
+     - Replaces
+   * - ``skew_sweep``
+     - 32,086
+     - ``skew``, then seven steps of two marker periods. In each step every
+       filter takes one offset code (0 to 6) in a gap, and pairs 0 to 3 in turn
+       drop one word in traffic, so an invalid sample passes alone through each
+       place of every window. The lanes and the crosstalk partition then hold
+       their taps, and every crosstalk tap takes the eight Booth patterns of
+       ``tap_enable`` in turn (tap n of the partition pattern (p + n) mod 8),
+       each for one monitor window. Every lane's ``MONITOR_SUM`` is read after
+       each pattern (groups 2 to 8, the last in group 0).
+     - ``skew`` at ``crosstalk-1125`` and ``chautauqua-1125``
+   * - ``overflow_rails``
+     - 14,506
+     - ``overflow``, then every FFE, DFE, echo and crosstalk tap of every lane
+       is written at -0x7FF80 with adaptation on and ``upstream_mode`` set.
+       For 600 words the ADC words of pairs 0 to 3 hold 67, 71, 75 and 79 and
+       every upstream symbol is +3. The closing read (group 0, echo taps
+       included) must find every tap at 0xFFF80000.
+     - ``overflow`` at ``lane-1125``, ``crosstalk-1125`` and
+       ``chautauqua-1125``
+   * - ``enable_timing``
+     - 15,200
+     - ``tap_enable``, then ``upstream_mode`` set and ``FFE_ENABLE`` (lane 2),
+       ``DFE_ENABLE`` (lane 3), ``ECHO_ENABLE`` (lane 0) and a
+       ``FILTER_ENABLE`` (victim 1) written under traffic, each with its
+       pair invalid only over the 32 cycles in which the write may land. The
+       cleared taps are read about 48 lines after each write, again after the
+       last one and at the end. The released end-of-case read stays on its
+       line as group 10.
+     - ``tap_enable`` at ``lane-1125``, ``crosstalk-1125`` and
+       ``chautauqua-1125``
+
+In ``overflow_rails`` every DFE tap is at -512, so each feedback term is a
+multiple of 32 and the four terms add up to a multiple of 64. The slicer error
+is then the sum of the FFE output, the correction and the echo estimate modulo
+64, less 32, whatever the decisions are. Pair values of 3 modulo 4 make it +16
+in every lane, so every FFE, echo and crosstalk update is negative. The DFE
+step of 11 leaves only the floor of a negative decision as an update, so the
+DFE taps go down too. The generator refuses the case unless the model reads
+every tap at the negative rail. Note that a DFE update at the rail is one LSB,
+so a rail value wrong in its lowest bit is undone by the next update and shows
+only in a DFE tap whose last update clipped. The FFE, echo and crosstalk updates
+are larger, and every one of them clips.
+
+Some changes inside the crosstalk partition reach its ports but no output of
+the chip, so no case can show them:
+
+- ``correction_valid`` high in the one cycle after the partition's reset. The
+  lanes leave reset in the same cycle, and their window valid flags are still
+  low then.
+- ``wv`` of one word alone changed while the words on either side are invalid,
+  as when one invalid sample sits at an inner place (1 or 2) of a window. Every
+  ``dv`` that holds that word also holds a neighbour. An invalid sample at the
+  first or last place of a window does change ``dv``.
+
 Floorplan
 ---------
 

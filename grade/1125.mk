@@ -83,7 +83,7 @@ $(G1125_TREE)/applied: $(G1125)/stamps/tree
 # into a copy of the patched tree and kept as a patch of their own, applied
 # after the final revision's. The released cases stay byte-identical, so the
 # patch may only add case folders.
-G1125_NEW_CASES = enable_timing
+G1125_NEW_CASES = enable_timing skew_sweep overflow_rails
 G1125_CASES_PATCH = grade/1125-cases.patch
 .PHONY: 1125-cases-patch
 1125-cases-patch:
@@ -159,10 +159,22 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 .PHONY: 1125-checks
 1125-checks: 1125-layout
 	$(G1125_MAKE) $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation
+	$(MAKE) --no-print-directory 1125-negative-rail
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/placed.def --netlist $(G1125)/lane/synth.v --revision final
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/placed.def --netlist $(G1125)/crosstalk/synth.v
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/placed.def --netlist $(G1125)/$(TOP)/synth.v \
 	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
+
+# NEGATIVE RAIL
+# A mutant of the negative saturation constant, in the shared LMS update
+# (FFE, DFE and crosstalk taps) and in the echo update, must fail the
+# overflow_rails case, which reads every tap back at the rail.
+.PHONY: 1125-negative-rail
+1125-negative-rail: $(G1125_TREE)/applied
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test overflow_rails --work $(G1125)/checks/rail/lms \
+	  --edit rtl/common/lms_update.sv "20'h80000 :" "20'h80001 :" -j $(THREADS)
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test overflow_rails --work $(G1125)/checks/rail/echo \
+	  --edit rtl/lane/lane_echo_update.sv "20'h80000 :" "20'h80001 :" -j $(THREADS)
 
 # SIGN-OFF
 # The released routed DEFs hold the grade's outline and pins, so they are

@@ -1341,11 +1341,293 @@ def case_enable_timing(final=True):
     return builder
 
 
+# CASES THAT GO ON FROM A RELEASED ONE
+# A new case of release 1.2 takes the place of a released run in a level's twelve, so it
+# repeats that run's stimulus line for line and checks the same output, then goes on. The
+# released part is built by its own function, unchanged, and the rest by a second builder
+# with the same channel and seed, so both parts see the same pair delays and fit.
+class JoinedCase:
+    def __init__(self, name, first, second, first_group):
+        """first is the released case, second the part that follows it; the released case's
+        closing read becomes group first_group."""
+        self.name = name
+        self.first = first
+        self.second = second
+        self.first_group = first_group
+        self.final = first.final
+        self.tuning = first.tuning
+        self.check = None
+        self.edits = []          # functions that change the stimulus after it is drawn
+        self.lines = first.lines + second.lines
+        if first.tuning.period != second.tuning.period:
+            raise CaseError("both parts must have one marker period")
+        if first_group in second.groups:
+            raise CaseError(f"group {first_group} is read in both parts")
+
+        # CONFIGURATION
+        # the second part's block 0 is never applied, so it is left out
+        dropped = len(second.blocks[0]) + 1
+        shift = len(first.config) - dropped
+        self.config = first.config + second.config[dropped:]
+        self.blocks = dict(first.blocks)
+        self.blocks.update({start + shift: writes for start, writes in second.blocks.items()
+                            if start})
+        self.timing_blocks = first.timing_blocks + [start + shift
+                                                    for start in second.timing_blocks]
+        self.groups = {first_group if group == 0 else group: addresses
+                       for group, addresses in first.groups.items()}
+        self.groups.update(second.groups)
+
+        # ACTIONS
+        action = first.action.copy()
+        operand = first.operand.copy()
+        closing = np.flatnonzero(action == ACTION_END)
+        action[closing] = 0
+        reads = (action == ACTION_READ) & (operand == 0)
+        operand[reads] = first_group
+        later = second.operand.copy()
+        later[np.isin(second.action, (ACTION_CONFIG, ACTION_CONFIG_HELD))] += shift
+        self.action = np.concatenate([action, second.action])
+        self.operand = np.concatenate([operand, later])
+
+    def run(self):
+        if self.second.strict:
+            self.second.check_spacing()
+        first = self.first.stimulus()
+        second = self.second.stimulus()
+        stimulus = Stimulus(np.concatenate([first.samples, second.samples], axis=1),
+                            np.concatenate([first.valid, second.valid], axis=1),
+                            np.concatenate([first.upstream, second.upstream], axis=1),
+                            self.action.copy(), self.operand.copy())
+        for edit in self.edits:
+            edit(stimulus)
+        self.stimulus_data = stimulus
+        self.result = Chautauqua(FFE_TAPS, self.final).run(stimulus, self.blocks, self.groups)
+        if self.first.check:
+            self.first.check(self.result)
+        if self.check:
+            self.check(self.result)
+        return self.result
+
+    def report(self):
+        lines = [f"lines 0 to {self.first.lines - 1} repeat {self.first.name}, "
+                 f"whose closing read is group {self.first_group}"]
+        for start, kind, decision, first in self.result.alignment.searches:
+            lines.append(f"search from {start}: {kind} at {decision}, first markers {first}")
+        for segment in self.result.alignment.segments:
+            markers = sum(1 for word in segment.words if word >> 20 & 1)
+            lines.append(f"segment of {len(segment.words)} words, {markers} markers, "
+                         f"ends by {END_CODES[segment.end]}")
+        return lines
+
+    write = CaseBuilder.write
+
+
+def quiet_lines(released):
+    """Lines into the second part during which the released case's closing read may still be
+    running, so that the second part holds every ADC valid low and has no action."""
+    line = int(np.flatnonzero((released.action == ACTION_READ) & (released.operand == 0))[-1])
+    return line + READ_GUARD + ACCESS_CYCLES * len(released.groups[0]) + 8 - released.lines
+
+
+def released_part(folder, joined):
+    """True when the first part of a joined case has the released case's stimulus, blocks and
+    reads, and its decoder words begin with the released ones."""
+    _, stimulus, blocks, groups, expected, taps = load(folder)
+    own = joined.stimulus_data
+    same = all(encode_line(stimulus, line) == encode_line(own, line)
+               for line in range(stimulus.lines)
+               if stimulus.action[line] not in (ACTION_READ, ACTION_END))
+    same &= all(blocks[start] == joined.blocks[start] for start in blocks)
+    words = [word for segment in joined.result.alignment.segments for word in segment.words]
+    released = [word for word in expected if word not in END_CODES]
+    same &= words[: len(released)] == released
+    for group in groups:
+        own_group = joined.first_group if group == 0 else group
+        reads = joined.result.reads[own_group][1]
+        same &= [(address, data & 0xFFFFFFFF) for address, data in reads] == \
+            [(address, data) for number, address, data in taps if number == group]
+    return same
+
+
+# SINGLE INVALID WORDS AT EVERY WINDOW OFFSET
+# Every filter takes offset code c, for c from 0 to 6, in a gap of all pairs, and then each
+# pair in turn drops one word in traffic. The word passes alone through every position of
+# its delay line, so every filter window is seen with one invalid sample in each of its four
+# places. A step covers two marker periods, and its gap takes one marker, which the framer
+# misses once.
+OFFSET_STEP_GAP = (60, 600)        # from a marker word, the gap's first line and the line after it
+OFFSET_STEP_DROPS = (700, 780, 860, 940)
+OFFSET_STEP_WRITES = 40
+
+
+def offset_steps(builder, marker):
+    """Seven steps from the marker word given; returns the line after the last one."""
+    period = builder.tuning.period
+    for code in range(7):
+        start = marker + 2 * period * code
+        first, last = OFFSET_STEP_GAP
+        builder.gap(ALL_PAIRS, start + first, last - first)
+        builder.configure(start + first + OFFSET_STEP_WRITES,
+                          [(crosstalk_address(crosstalk.OFFSET + number), code)
+                           for number in range(crosstalk.FILTERS)])
+        for pair, drop in zip(ALL_PAIRS, OFFSET_STEP_DROPS):
+            builder.gap([pair], start + drop, 1)
+    return marker + 2 * period * 7
+
+
+# CROSSTALK BOOTH DIGIT SWEEP
+# The lanes and the crosstalk partition hold their taps, and every crosstalk tap takes the
+# Booth patterns of the FFE sweep in turn, tap n of the partition pattern (p + n) mod 8, so
+# that every digit of every product takes each of its codes. Each pattern runs for at least
+# one monitor window of decided symbols on every lane, and the window sums are read in the
+# next gap, the last ones by the closing read. The corrections are far too large to decode
+# and no marker follows, so the framer misses three markers and closes the aligned segment,
+# whose length is then exact. A restart would cut it instead, and a cut segment may stop at
+# any word.
+CROSSTALK_SWEEP_WRITES = 4 * crosstalk.FILTERS
+
+
+def crosstalk_sweep_layout(start, window):
+    """(gap, read, writes, resumes) of every pattern from the gap at start, and the last valid
+    word."""
+    stretch = (1 << window) + 4 * 6 + 3 + FFE_TAPS // 2 - 1 + lane.DFE_TAPS + 8
+    layout = []
+    line = start
+    for pattern in range(BOOTH_PATTERNS):
+        read = line + READ_GUARD + 8 if pattern else -1
+        writes = read + ACCESS_CYCLES * PAIRS + 8 if pattern else line + READ_GUARD + 8
+        count = CROSSTALK_SWEEP_WRITES + (2 * PAIRS + 1 if pattern == 0 else 0)
+        resumes = writes + ACCESS_CYCLES * count + 8
+        layout.append((line, read, writes, resumes))
+        line = resumes + stretch
+    return layout, line
+
+
+def sweep_crosstalk_booth_digits(builder, start):
+    tuning = builder.tuning
+    layout, end = crosstalk_sweep_layout(start, tuning.monitor_window)
+    steps = tuning.ffe_step << 4 | tuning.dfe_step << 8 | tuning.echo_step << 12
+    sums = [lane_address(pair, lane.MONITOR_SUM) for pair in ALL_PAIRS]
+    taps = [crosstalk_address(crosstalk.TAP + tap) for tap in range(CROSSTALK_SWEEP_WRITES)]
+    for pattern, (gap, read, writes, resumes) in enumerate(layout):
+        builder.gap(ALL_PAIRS, gap, resumes - gap)
+        if pattern:
+            builder.read(read, SWEEP_FIRST_GROUP + pattern - 1, sums)
+        block = []
+        if pattern == 0:
+            block += [(lane_address(pair, lane.CONTROL), steps) for pair in ALL_PAIRS]
+            block += [(lane_address(pair, lane.MONITOR_HIGH), 0xFFFFFF) for pair in ALL_PAIRS]
+            block.append((crosstalk_address(crosstalk.CONTROL), tuning.crosstalk_step << 4))
+        block += [(address, booth_coefficient((pattern + tap) % BOOTH_PATTERNS) << 8)
+                  for tap, address in enumerate(taps)]
+        builder.configure(writes, block)
+    return end
+
+
+SWEEP_FIRST_GROUP = 2
+
+
+def case_skew_sweep(final=True):
+    """skew, then single invalid words at every window offset and the crosstalk Booth sweep."""
+    released = case_skew(final)
+    period = released.tuning.period
+    quiet = quiet_lines(released)
+    marker = (released.markers[0] - released.lines) % period
+    while marker < quiet + 200:
+        marker += period
+    steps_end = marker + 2 * period * 7
+    sweep = steps_end - 200
+    end = crosstalk_sweep_layout(sweep, released.tuning.monitor_window)[1]
+    builder = CaseBuilder("skew_sweep", end + TAIL, released.settings, 103, final=final,
+                          strict=True)
+    builder.gap(ALL_PAIRS, 0, quiet)
+    builder.place_markers(marker, sweep - 100)
+    offset_steps(builder, marker)
+    sweep_crosstalk_booth_digits(builder, sweep)
+    builder.finish(end)
+    return JoinedCase("skew_sweep", released, builder, 1)
+
+
+# EVERY LMS ACCUMULATOR AT THE NEGATIVE RAIL
+# Every FFE, DFE, echo and crosstalk tap of every lane is written 128 LSB above the negative
+# rail and adapts, while each pair's ADC words hold one positive value and every upstream
+# symbol is +3. With every DFE tap at -512 the four feedback terms are multiples of 32 whose
+# sum is a multiple of 64, so the slicer error is the sum of the FFE output, correction and
+# echo estimate modulo 64, less 32. Pair values of 3 modulo 4 make that +16 on every lane,
+# so every FFE, echo and crosstalk update is negative and the taps stay at the rail. A DFE
+# step of 11 makes the update of a positive decision zero and that of a negative one -1, so
+# the DFE taps only go down. Everything is read back at the rail by the closing read.
+RAIL_PAIR_WORDS = (67, 71, 75, 79)
+RAIL_STEPS = 6 << 4 | 11 << 8 | 2 << 12
+RAIL_CROSSTALK_STEP = 6
+RAIL_WORDS = 600
+
+
+NEGATIVE_START = -0x7FF80 & 0xFFFFFFFF
+
+
+def negative_rail_writes():
+    start = NEGATIVE_START
+    writes = []
+    for pair in ALL_PAIRS:
+        writes.append((lane_address(pair, lane.CONTROL), 1 | RAIL_STEPS))
+        writes += [(lane_address(pair, lane.FFE_TAP + tap), start) for tap in range(FFE_TAPS)]
+        writes += [(lane_address(pair, lane.DFE_TAP + tap), start) for tap in range(lane.DFE_TAPS)]
+        writes += [(lane_address(pair, lane.ECHO_TAP + tap), start)
+                   for tap in range(lane.ECHO_TAPS)]
+    writes.append((crosstalk_address(crosstalk.CONTROL), 1 | RAIL_CROSSTALK_STEP << 4))
+    writes += [(crosstalk_address(crosstalk.TAP + tap), start)
+               for tap in range(4 * crosstalk.FILTERS)]
+    return writes
+
+
+def check_negative_rails(result):
+    taps = {address for address, data in negative_rail_writes() if data == NEGATIVE_START}
+    reads = dict(result.reads[0][1])
+    if not taps <= set(reads):
+        raise CaseError("the closing read leaves out a tap")
+    for address in sorted(taps):
+        data = reads[address]
+        if data & 0xFFFFFFFF != 0xFFF80000:
+            raise CaseError(f"tap at {address:03x} read {data & 0xFFFFFFFF:08x}, not at the "
+                            f"negative rail")
+
+
+def case_overflow_rails(final=True):
+    """overflow, then every LMS accumulator at the negative rail."""
+    released = case_overflow(final)
+    writes = negative_rail_writes()
+    mode = quiet_lines(released)
+    settle = max(MODE_LANDING, ACCESS_CYCLES * (len(writes) + 1)) + MODE_SETTLE
+    resumes = mode + settle + 8
+    last = resumes + RAIL_WORDS
+    builder = CaseBuilder("overflow_rails", last + TAIL, released.settings, 105, final=final,
+                          strict=True)
+    builder.echo_reads = True
+    builder.gap(ALL_PAIRS, 0, resumes)
+    builder.set_mode(mode, 1, writes=writes)
+    builder.upstream[:, resumes:] = 3
+    builder.finish(last)
+    joined = JoinedCase("overflow_rails", released, builder, 3)
+    first = released.lines + resumes
+
+    def constant_words(stimulus):
+        for pair, value in zip(ALL_PAIRS, RAIL_PAIR_WORDS):
+            stimulus.samples[pair, 2 * first : 2 * (first + RAIL_WORDS)] = value
+    joined.edits.append(constant_words)
+    joined.check = check_negative_rails
+    return joined
+
+
+RELEASE_12_CASES = [case_enable_timing, case_skew_sweep, case_overflow_rails]
+
+
 CASE_LIST = [case_workload, case_valid_gaps, case_skew, case_marker_loss, case_overflow,
              case_freeze, case_upstream_mode, case_tap_enable, case_core_reset, case_cfg_reset,
              case_wrapped_decisions]
 ECHO_CASES = [case_echo_on, case_echo_toggle, case_echo_core_reset, case_echo_cfg_reset,
-              case_echo_host, case_echo_workload, case_enable_timing]
+              case_echo_host, case_echo_workload]
 
 
 def robust(builder, folder):
@@ -1394,6 +1676,10 @@ def main():
     if arguments.output is None:
         arguments.output = FINAL_CASES if arguments.final else CASES
     functions = CASE_LIST + (ECHO_CASES if arguments.final else [])
+    # release 1.2's cases are written only when named, into the patch of their own
+    if arguments.final:
+        functions += [function for function in RELEASE_12_CASES
+                      if function.__name__[len("case_"):] in arguments.names]
     total = 0
     status = 0
     for function in functions:
@@ -1411,6 +1697,10 @@ def main():
             print("    " + line)
         if arguments.robust and not robust(builder, folder):
             status = 1
+        if isinstance(builder, JoinedCase) and (arguments.output / builder.first.name).is_dir():
+            same = released_part(arguments.output / builder.first.name, builder)
+            print(f"    repeats {builder.first.name} as released: {'yes' if same else 'NO'}")
+            status |= not same
     print(f"total stimulus {total} cycles")
     sys.exit(status)
 

@@ -14,10 +14,13 @@ ci-function-final: $(FINAL_TREE)/applied
 	signoff run signoff/lane-final.toml --only lock,design,bench --out $(CI_OUT)/lane-final.function
 	signoff run signoff/$(TOP)-final.toml --only lock,design --out $(CI_OUT)/$(TOP)-final.function
 
-# the speed grade's lock and design checks, on its copy of the tree
+# the speed grade's lock and design checks, on its copy of the tree, and its
+# bench, whose new cases the lane's and the crosstalk partition's runs hold
+# between them
 ci-function-1125: $(G1125_TREE)/applied
-	$(foreach config,lane-1125 crosstalk-1125 $(TOP)-1125,\
-	  signoff run signoff/$(config).toml --only lock,design --out $(CI_OUT)/$(config).function &&) true
+	$(foreach config,lane-1125 crosstalk-1125,\
+	  signoff run signoff/$(config).toml --only lock,design,bench --out $(CI_OUT)/$(config).function &&) true
+	signoff run signoff/$(TOP)-1125.toml --only lock,design --out $(CI_OUT)/$(TOP)-1125.function
 
 # early timing checks, on the placed lane and the other levels' netlists
 ci-early-lane: $(BUILD)/lane/placed.def

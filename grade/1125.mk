@@ -16,20 +16,24 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # the grade only, and the scripts that they bring, whose content the level's
 # stages then depend on. The crosstalk partition fences its port registers
 # at their pins (each aggressor's first delay-line registers against its
-# lane's face), which release 1.0 left to the placer. The lane repairs the
-# slew of its scan enable tree with scan_en free before detailed routing
-# (flow/scan_enable_tree.tcl). At the top, hold repair at global route
-# padded the scan outputs with up to three buffers (120 ps at the slow
-# corner) that the routed top, with 70 ps of hold to spare, does not need:
-# they come out before detailed routing. The repair on the routed wires
+# lane's face), which release 1.0 left to the placer. The lane fences its
+# upstream port registers at their pins in the same way: its budget leaves
+# them 165 ps, and placed 22 to 29 um away they kept only 1.1 ps of hold at
+# the fast corner (run 17). The lane repairs the slew of its scan enable
+# tree with scan_en free before detailed routing (flow/scan_enable_tree.tcl).
+# The crosstalk partition's global route left edges over their adjusted
+# capacity in the middle of the array, seven of them with the spare cells
+# in. It is placed at 0.54 instead of 0.58, and its through-route layers
+# keep 15% of their tracks as at the top (flow/partition_route_reserve.tcl),
+# which leaves none (0.56 alone left three edges, 0.54 two, and 0.54 with
+# 20% one). At the top, hold repair at global route padded the scan
+# outputs with up to three buffers (120 ps at the slow corner) that the
+# routed top, with 70 ps of hold to spare, does not need: they come out
+# before detailed routing. The repair on the routed wires
 # aims at 45 ps, because the routed stage counts port delays from the
 # register that was at the mean clock arrival after the tree, and sign-off,
 # which finds the mean on the routed design, read the wire from scan_in[15]
 # to u_lane3 20 ps tighter (run 16).
-# The lane fences its upstream port registers at their pins as well: release
-# 1.1 left them 22 to 29 um away. The input paths are then all hold padding,
-# and at the first layout upstream_symbol[0] kept 8.7 ps of setup and 2.9 ps
-# of hold at the worst corners, a window of 11.6 ps (release 1.1: 19.6 ps).
 # At the top, the taps of deskew streams 0 and 1 are held 80 ps ahead of the
 # others and that of stream 2 40 ps. Their registers launch the top's longest
 # paths, across the die to the framer in the slot, which missed by 68 ps
@@ -42,14 +46,43 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # 62 ps or more.
 G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl \
                            POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
-                           PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16
-G1125_lane_FILES         = flow/scan_enable_tree.tcl flow/port_placement.tcl
-G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16
-G1125_crosstalk_FILES    = flow/port_placement.tcl
+                           PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4
+G1125_lane_FILES         = flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
+G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
+                           PLACE_DENSITY=0.54 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
+                           $(G1125_SPARES) SPARE_GRID=8x4
+G1125_crosstalk_FILES    = flow/port_placement.tcl flow/partition_route_reserve.tcl $(G1125_SPARE_FILES)
 G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lane3:-17 \
                            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_out_hold.tcl \
-                           POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair_1125.tcl ROUTED_SETUP_MARGIN=45
-G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl
+                           POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair_1125.tcl ROUTED_SETUP_MARGIN=45 \
+                           $(G1125_SPARES) SPARE_CENTRES=$(G1125_TOP_SPARE_CENTRES) \
+                           SPARE_GATE_GROUPS=$(G1125_TOP_SPARE_GATE_GROUPS) SPARE_SECOND_CLOCK=cfg_clk:host
+G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl $(G1125_SPARE_FILES)
+
+# SPARE CELLS
+# Fixed clusters for metal-only fixes, placed on the rows after the power
+# grid (flow/spare_cells.tcl), so that every cell of a level lies within
+# 20 um of one. The partitions spread them over the core on a grid whose
+# pitch keeps the farthest corner of a cell 17.6 um (lane) and 18.1 um
+# (crosstalk) from a centre. The top's logic lies only in the channels and
+# strips, so its 31 centres follow them: a cell of a 10.8 um channel is
+# within 20 um of a centre only up to about 14 um along it, which gives 12
+# along the row channel, three in each vertical channel beside u_crosstalk,
+# three between u_lane0 and u_lane1, three in the strip beside the notch,
+# three in the north strip and four in the slot. The west margin's rows (1.1 um)
+# can't hold a scan flop and take gate-only groups. Clusters that overlap a
+# fence join its group, and the fence grows to hold them, before global
+# placement (flow/spare_groups.tcl).
+G1125_SPARES      = POST_PDN_TCL=$(CURDIR)/flow/spare_cells.tcl PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spare_groups.tcl \
+                    SPARE_CLOCK=core_clk
+G1125_SPARE_FILES = flow/spare_cells.tcl flow/spare_groups.tcl
+G1125_TOP_SPARE_CENTRES = $(subst $(eval) ,$(comma),$(strip \
+  15.9:78.8 43.6:78.8 71.4:78.8 99.1:78.8 126.9:78.8 154.6:78.8 \
+  183.7:77 212.7:77 241.8:77 270.9:77 299.9:77 329:77.5 \
+  80:12 80:35 80:58 80:98 80:120 80:142 242:12 242:35 242:58 \
+  162.5:96 162.5:121 162.5:147 90:158.8 120:158.8 150:158.8 \
+  327:10 327:28 327:46 327:64))
+G1125_TOP_SPARE_GATE_GROUPS = 0.6:12,0.6:36,0.6:58,0.6:100
 
 # SYNTHESIS OF THE LANE
 # Mapped at 888.889 ps, the lane came out 6.8% larger (2,869 against 2,686 um2
@@ -154,8 +187,8 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 
 # OWN CHECKS
 # Scan shift through the placed levels, four-state reset of the synthesized
-# netlists, the adaptation bound, and the floorplan targets of each level
-# (the lane's are the final revision's).
+# netlists, the adaptation bound, the floorplan targets of each level (the
+# lane's are the final revision's) and the reach of the spare cells.
 .PHONY: 1125-checks
 1125-checks: 1125-layout
 	$(G1125_MAKE) $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation
@@ -164,6 +197,29 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/placed.def --netlist $(G1125)/crosstalk/synth.v
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/placed.def --netlist $(G1125)/$(TOP)/synth.v \
 	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
+	$(MAKE) --no-print-directory 1125-spares
+
+# SPARE CELLS OF EVERY LEVEL
+# Reach, counts, areas and chains on the placed and the routed DEF, and the
+# spare-cell lists for the hand-off from the routed one. The lane without its
+# corner cluster must fail the check, which shows that it can fail.
+G1125_SPARES_OUT = $(G1125)/spares
+g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--lef $(G1125)/$(part)/$2/$(part).lef) \
+  --second-clock cfg_clk:host)
+
+.PHONY: 1125-spares
+1125-spares:
+	@mkdir -p $(G1125_SPARES_OUT)
+	$(foreach level,$(LEVELS),python3 scripts/spare_reach.py $(level) $(G1125)/$(level)/placed.def \
+	  $(call g1125_spare_options,$(level),abstract) > $(G1125_SPARES_OUT)/$(level)_placed.txt \
+	  || { cat $(G1125_SPARES_OUT)/$(level)_placed.txt; exit 1; }; tail -1 $(G1125_SPARES_OUT)/$(level)_placed.txt;)
+	$(foreach level,$(LEVELS),python3 scripts/spare_reach.py $(level) $(G1125)/$(level)/final.def \
+	  $(call g1125_spare_options,$(level),views) --list $(G1125_SPARES_OUT)/$(level).tsv > $(G1125_SPARES_OUT)/$(level)_final.txt \
+	  || { cat $(G1125_SPARES_OUT)/$(level)_final.txt; exit 1; }; tail -1 $(G1125_SPARES_OUT)/$(level)_final.txt;)
+	@if python3 scripts/spare_reach.py lane $(G1125)/lane/final.def --drop-cluster 0 > $(G1125_SPARES_OUT)/lane_without_0.txt; then \
+	  echo "FAIL the reach check passes the lane without cluster 0"; exit 1; fi
+	@grep '^FAIL' $(G1125_SPARES_OUT)/lane_without_0.txt | head -2
+	@echo "PASS the reach check fails on the lane without cluster 0"
 
 # NEGATIVE RAIL
 # A mutant of the negative saturation constant, in the shared LMS update
@@ -220,6 +276,7 @@ release-1125:
 
 # HAND-OFF VIEWS
 # The grade's folder beside those of release 1.0, with the grade's constraints
+# and each level's spare-cell list
 HANDOFF_1125 = $(HANDOFF)/1125
 .PHONY: handoff-1125
 handoff-1125: 1125-layout
@@ -231,6 +288,8 @@ handoff-1125: 1125-layout
 	  cp $(G1125)/$(level)/orfs/results/asap7/$(level)/base/6_final.spef $(HANDOFF_1125)/$(level)/$(level).spef && \
 	  cp constraints/1125/$(level).func.sdc constraints/1125/$(level).shift.sdc $(HANDOFF_1125)/$(level)/ &&) true
 	$(call handoff_top,1125,$(G1125))
+	$(MAKE) --no-print-directory 1125-spares
+	$(foreach level,$(LEVELS),cp $(G1125_SPARES_OUT)/$(level).tsv $(HANDOFF_1125)/$(level)/$(level).spares.tsv &&) true
 	python3 scripts/manifest.py $(HANDOFF_1125)
 
 # PICTURES OF THE GRADE'S ROUTED LEVELS

@@ -388,13 +388,16 @@ def check_utilization(results, target, design, masters, settings, revision, netl
     def area(names):
         return sum(masters[name].width * masters[name].height for name in names)
 
-    # The target is the utilization at the floorplan, so it counts the synthesized cells; the placed ones are shown beside it.
+    # The target is the utilization at the floorplan, so it counts the synthesized cells; the spare cells, which the
+    # layout adds, and the placed ones are shown beside it.
     synthesized = area(netlist_cells(netlist, masters))
     placed = area(one.master for one in design.components.values())
+    spares = area(one.master for name, one in design.components.items() if re.fullmatch(r"spare_(tie_)?\d+_\d+", name))
     share = 100.0 * synthesized / core_area
     aim = target["utilization"][revision]
     results.item("utilization", abs(share - aim) <= UTILIZATION_TOLERANCE,
                  f"{share:.1f}% of the core at the floorplan ({synthesized:.0f} of {core_area:.0f} um2, synthesized cells and macros), "
+                 f"spare cells {spares:.1f} um2 ({100.0 * spares / core_area:.1f}%) beside it, "
                  f"{100.0 * placed / core_area:.1f}% placed; the {revision} target is {aim:.1f}% within {UTILIZATION_TOLERANCE:g} points")
 
 

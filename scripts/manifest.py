@@ -6,7 +6,8 @@ import sys
 from pathlib import Path
 
 KINDS = {".gds": "layout (GDS)", ".lef": "abstract (LEF)", ".lib": "timing (Liberty)",
-         ".v": "netlist", ".spef": "parasitics (SPEF)", ".sdc": "constraints (SDC)"}
+         ".v": "netlist", ".spef": "parasitics (SPEF)", ".sdc": "constraints (SDC)",
+         ".tsv": "spare cells (TSV)"}
 EXPECTED = [".gds", ".lef", "_slow.lib", "_typical.lib", "_fast.lib", ".v", ".spef", ".func.sdc", ".shift.sdc"]
 
 

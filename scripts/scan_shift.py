@@ -16,7 +16,7 @@ SIMULATE = ROOT / "tools" / "simulate.sh"
 EXTRA_CYCLES = 96  # pattern bits compared after the longest chain has filled
 
 BUFFER = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 class ScanError(Exception):

@@ -88,8 +88,40 @@ set register_taps {}
 foreach clock {core_clk cfg_clk} {
   set port_net [[$block findBTerm $clock] getNet]
   set groups [dict create]
+  set spares {}
   foreach iterm [$port_net getITerms] {
-    dict lappend groups [group_of $iterm] $iterm
+    set inst [$iterm getInst]
+    if { [string match spare_* [$inst getName]] && [$inst getGroup] == "NULL" } {
+      lappend spares $iterm
+    } else {
+      dict lappend groups [group_of $iterm] $iterm
+    }
+  }
+
+  # A spare flop outside the fences hangs on the tap of the nearest group of
+  # the top's registers, so that a fix that takes it is timed with them.
+  foreach spare $spares {
+    lassign [centre_of $spare] spare_x spare_y
+    set nearest ""
+    set nearest_distance 1e9
+    dict for {group iterms} $groups {
+      set inst [[lindex $iterms 0] getInst]
+      if { [$inst isBlock] || [string match ICG* [[$inst getMaster] getName]] } {
+        continue
+      }
+      foreach iterm $iterms {
+        lassign [centre_of $iterm] x y
+        set distance [expr { abs($x - $spare_x) + abs($y - $spare_y) }]
+        if { $distance < $nearest_distance } {
+          set nearest $group
+          set nearest_distance $distance
+        }
+      }
+    }
+    if { $nearest == "" } {
+      error "no register group for [[$spare getInst] getName] on $clock"
+    }
+    dict lappend groups $nearest $spare
   }
 
   # One tap a group, placed beside a partition's pin or at the group's centre

@@ -19,8 +19,12 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # lane's face), which release 1.0 left to the placer. The lane fences its
 # upstream port registers at their pins in the same way: its budget leaves
 # them 165 ps, and placed 22 to 29 um away they kept only 1.1 ps of hold at
-# the fast corner (run 17). The lane repairs the slew of its scan enable
-# tree with scan_en free before detailed routing (flow/scan_enable_tree.tcl).
+# the fast corner (run 17). At the pins their clock is mostly wire, and with
+# RVT hold padding the window of setup and hold together fell to 9.3 ps, so
+# the padding is SLVT, and so are the stage's later repairs, which widened
+# it to 19.7 ps (flow/upstream_hold.tcl, run 21). The lane repairs the slew
+# of its scan enable tree with scan_en free before detailed routing
+# (flow/scan_enable_tree.tcl).
 # The crosstalk partition's global route left edges over their adjusted
 # capacity in the middle of the array, seven of them with the spare cells
 # in. It is placed at 0.54 instead of 0.58, and its through-route layers
@@ -44,10 +48,10 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # held 17 ps behind: the top's ADC and scan pins lie 230 um from lane 3's
 # inputs, which kept under 5 ps, while every path that lane 3 launches kept
 # 62 ps or more.
-G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl \
+G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl \
                            POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
                            PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4
-G1125_lane_FILES         = flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
+G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
                            PLACE_DENSITY=0.54 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
                            $(G1125_SPARES) SPARE_GRID=8x4

@@ -245,3 +245,62 @@ Layout differences
   routed stage counts port delays from the register that was at the mean
   clock arrival after the tree, and sign-off, which finds the mean on the
   routed design, read one input wire 20 ps tighter than the flow did (run 16).
+
+Metal-only changes
+------------------
+
+A fix found after the base layers are made is built on release 1.2's routed
+lane from its spare cells alone. No cell is added, removed, moved or resized,
+fill included, so the masks of the front end (diffusion, poly, M1 pins and
+rails, and the cells' own contacts) stay as they are. A fix changes only the
+signal routing on M2 to M6 and the vias from V1 up, since every spare input
+is tied on V1 and above and every spare output is open.
+
+Each change is named (``NAME`` below) and keeps four files:
+
+- ``eco/NAME.patch``, the RTL change and its testbench run, applied after the
+  grade's patches to a copy of the tree;
+- ``eco/NAME.change``, one reconnection a line (instance, pin, net), where a
+  new net name makes the net and a dash leaves the pin open, and the
+  expected function of every net that the change reads or makes;
+- ``designs/lane-1125-NAME.json``, the lane's design file on the changed
+  tree, whose bench runs include the change's own run;
+- ``signoff/lane-1125-NAME.toml``, the grade's limits with a ``[frozen]``
+  table that keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``
+  against release 1.2's routed lane.
+
+The steps are:
+
+#. ``make metal-synth METAL_CHANGE=NAME`` synthesizes the changed RTL into
+   ``build/metal/NAME/lane/synth.v``, which the change is proved against.
+#. ``make metal-cones METAL_CHANGE=NAME METAL_REGISTERS='...'`` prints the
+   fan-in cones of the changed registers in that netlist. Registers keep
+   their names in the routed lane, but gates and nets do not, so the change
+   is written on nets of the routed lane whose function
+   ``scripts/eco_cone.py --expect`` confirms, and on the spares nearest to
+   them (the hand-off's spare-cell list gives each cluster's cells).
+#. ``make metal METAL_CHANGE=NAME`` reconnects the pins on a copy of the
+   routed database (``flow/metal_eco.tcl``), routes the changed nets again,
+   checks the expected functions on the routed result (``metal-check``) and
+   writes the DEF, GDS, netlist, SPEF and views into
+   ``build/metal/NAME/lane/``.
+#. ``signoff run signoff/lane-1125-NAME.toml`` judges it. Its frozen check
+   gives the cells added, removed, moved and resized, which must all be zero,
+   and the nets rerouted.
+
+A spare flop that a fix uses keeps its own name (``spare_<cluster>_<n>``).
+The sign-off equivalence checks match it to the RTL's new register by its
+function, so no renaming is needed, and it stays on its scan chain. Its only
+output is inverted (``QN``), which also feeds the next flop's scan input.
+Spare cells and their tie nets carry ``dont_touch``, which the change lifts
+only while it reconnects them.
+
+The rehearsal (``METAL_CHANGE=rehearsal``, run 19) is the worked example.
+It adds STATUS bit 4 on one spare flop and eight spare gates of cluster 10,
+reconnects 28 pins and routes 18 nets again, and is not part of any release.
+
+The router may move a few wires of nets next to the changed ones. Those
+wires are on the same layers, and the frozen check's rerouted count includes
+them. If detailed routing stops with DRT-1231 on a net that the change did
+not touch, a ``reroute NET`` line in the change file routes that net again
+too.

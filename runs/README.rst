@@ -216,6 +216,15 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - as run 17
      - as run 17
      - as run 17
+   * - 19
+     - lane-1125-rehearsal
+     - metal-only change on release 1.2's routed lane, sign-off without coverage, mutants and gate simulation (not released)
+     - +6.7
+     - 0
+     - +2.1
+     - not reported (incremental)
+     - 0 router; drc passes
+     - 3,098 (lane with SRAM and spares, unchanged)
 
 Records:
 
@@ -249,3 +258,5 @@ Records:
   SLVT shares of every level.
 - ``18-speed-grade-release.rst``: release runs of the speed grade, release
   1.1.
+- ``19-metal-only-rehearsal.rst``: one change made on the spare cells of
+  release 1.2's lane by the metal-only procedure, with its sign-off.

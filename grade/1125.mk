@@ -255,8 +255,8 @@ signoff-1125:
 # Global route overflow at every level, setup and hold together at every
 # partition port, the LMS accumulators' setup slack in each partition's own
 # run (at least 15 ps, review case G1), the static drop of each rail,
-# partition and top added, against the specification's 3%, and the SLVT
-# share of every routed level
+# partition and top added, against the specification's 3%, the SLVT share
+# of every routed level, and the spare cells' share of power
 routed-figures-1125:
 	$(call route_overflow,$(foreach part,$(PARTITIONS),$(G1125)/$(part)/orfs/logs/asap7/$(part)/base/5_1_grt.log) \
 	  $(G1125)/$(TOP)/routed/orfs/logs/asap7/$(TOP)/base/5_1_grt.log)
@@ -265,6 +265,7 @@ routed-figures-1125:
 	python3 scripts/accumulator_slack.py $(BUILD)/signoff/lane-1125 --min 15
 	python3 scripts/accumulator_slack.py $(BUILD)/signoff/crosstalk-1125 --min 15
 	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-1125 $(BUILD)/signoff/lane-1125 $(BUILD)/signoff/crosstalk-1125
+	python3 scripts/spare_power.py $(foreach config,$(G1125_CONFIGS),$(BUILD)/signoff/$(config))
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/final.def --netlist $(G1125)/lane/synth.v --only slvt
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/final.def --netlist $(G1125)/crosstalk/synth.v --only slvt
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/final.def --netlist $(G1125)/$(TOP)/synth.v \

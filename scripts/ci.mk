@@ -2,7 +2,8 @@
 CI_OUT      = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
 
-ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final ci-function-1125 $(addprefix ci-early-,$(LEVELS)) ci-floorplan
+ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final ci-function-1125 $(addprefix ci-early-,$(LEVELS)) ci-floorplan \
+  ci-spares
 
 # function checks on the RTL
 ci-function-%:
@@ -32,3 +33,8 @@ ci-early-%: $(BUILD)/%/synth.v
 # floorplan and scan targets of the placed lane
 ci-floorplan: $(BUILD)/lane/placed.def
 	python3 scripts/check_floorplan.py lane $<
+
+# reach of the spare cells in the speed grade's placed lane
+ci-spares: $(G1125_TREE)/applied
+	$(G1125_MAKE) THREADS=4 def-lane
+	python3 scripts/spare_reach.py lane $(G1125)/lane/placed.def

@@ -116,11 +116,11 @@ comma := ,
 
 # PICTURE
 # laypnr draws no pictures, so OpenROAD itself reads the DEF.
-# $(call picture,DEF,LEFS,PNG,MICRONS PER PIXEL,INSTANCES TO OUTLINE)
+# $(call picture,DEF,LEFS,PNG,MICRONS PER PIXEL,INSTANCES TO OUTLINE[,ONLY THESE INSTANCES])
 define picture
 	@mkdir -p $(BUILD)/pictures
 	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(abspath $2)" PICTURE_DEF=$(abspath $1) \
-	  PICTURE_FILE=$(abspath $3) PICTURE_RESOLUTION=$4 PICTURE_OUTLINE="$5" \
+	  PICTURE_FILE=$(abspath $3) PICTURE_RESOLUTION=$4 PICTURE_OUTLINE="$5" $(if $6,PICTURE_ONLY="$6") \
 	  $(PICTURE_EXE) -no_splash -exit $(CURDIR)/flow/picture.tcl > $(BUILD)/pictures/$(notdir $3).log 2>&1 \
 	  || { tail -20 $(BUILD)/pictures/$(notdir $3).log; exit 1; }
 endef

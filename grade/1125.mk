@@ -298,8 +298,10 @@ handoff-1125: 1125-layout
 	python3 scripts/manifest.py $(HANDOFF_1125)
 
 # PICTURES OF THE GRADE'S ROUTED LEVELS
+# Each level is drawn routed, and once more with its spare cells alone.
 .PHONY: pictures-1125
-pictures-1125: runs/lane-1125.png runs/crosstalk-1125.png runs/$(TOP)-1125.png
+pictures-1125: runs/lane-1125.png runs/crosstalk-1125.png runs/$(TOP)-1125.png \
+  runs/lane-1125-spares.png runs/crosstalk-1125-spares.png runs/$(TOP)-1125-spares.png
 
 runs/lane-1125.png: $(G1125)/lane/final.def flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,u_deskew.u_ram.u_macro)
@@ -309,3 +311,12 @@ runs/crosstalk-1125.png: $(G1125)/crosstalk/final.def flow/picture.tcl
 
 runs/$(TOP)-1125.png: $(G1125)/$(TOP)/final.def flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.45)
+
+runs/lane-1125-spares.png: $(G1125)/lane/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.18,,spare_* u_deskew.u_ram.u_macro)
+
+runs/crosstalk-1125-spares.png: $(G1125)/crosstalk/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS),$@,0.3,,spare_*)
+
+runs/$(TOP)-1125-spares.png: $(G1125)/$(TOP)/final.def flow/picture.tcl
+	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.45,,spare_* u_lane* u_crosstalk)

@@ -410,8 +410,9 @@ to S3, and the plan was fixed before any run.
        repeats that run's released stimulus and checks before its own. Every
        run is tried against every drawn mutant, so that nothing caught
        before is lost.
-     - the crosstalk partition's release run, counted without the proof's
-       replacement, and the run-by-mutant trial
+     - the crosstalk partition's release run, 27 of 30 without the proof's
+       replacement, and the run-by-mutant trial at every level of the grade
+       (runs 20 and 22)
    * - S2
      - Spare scan flops on ``core_clk`` with scan enable tied low would be
        taken into a chain by the stitch, load their tied D in shift and cut
@@ -425,7 +426,7 @@ to S3, and the plan was fixed before any run.
        ``core_clk`` spares are on chain 20 and one ``cfg_clk`` spare per
        cluster near the host region is on chain 21.
      - the scan shift check through every chain at every level, and the
-       floorplan check's scan coverage
+       floorplan check's scan coverage (run 22)
    * - S3
      - At 1.5 to 2% of the top's own cell area there would be about six
        clusters, but the top's logic lies along 335 um of channel and edge
@@ -436,6 +437,9 @@ to S3, and the plan was fixed before any run.
      - The top's amount follows from the reach. Clusters inside a fence
        belong to its group, and the fence is sized to hold them. Where a row
        can't hold a flop, a gate-only group serves and the nearest flop of
-       the same clock is reported.
+       the same clock is reported. The reach took 31 clusters and 4
+       gate-only groups in the top, since a cell of a 10.8 um channel is
+       within 20 um of a centre only up to about 14 um along it.
      - ``scripts/spare_reach.py`` at every level, seen to fail on a layout
        with a cluster removed, and the spare counts and areas in the README
+       (runs 21 and 22)

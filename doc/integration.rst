@@ -209,10 +209,12 @@ was therefore short by 80 ps on ``u_lane2``, whose own run did not cover its
 worst instance. In the grade every ADC and upstream port of the lane gets the
 outside delay plus the longest measured wire plus 20%, so the lane keeps
 320 ps from an ADC pin and 193 ps from an upstream pin, 165 ps after the
-setup uncertainty. The grade's lane keeps +8.7 ps of setup on
-``upstream_symbol[0]`` with its upstream port registers 22 to 29 um from
-their pins (run 17), where the input buffer and a hold buffer take part of
-the 165 ps.
+setup uncertainty. In release 1.1 the lane's upstream port registers stood
+22 to 29 um from their pins and kept +1.1 ps of hold at FF (run 17). Release
+1.2 fences them at their pins. There their clock is mostly wire, late
+against the mean arrival at FF and early at SS, and the hold padding that
+the input paths then need is made of SLVT buffers, which slow least at the
+slow corner (flow/upstream_hold.tcl, run 21).
 
 The ports between partitions keep the split of release 1.0: 25% of the
 period in the driving partition, 50% for the top's wire and 25% in the
@@ -245,6 +247,70 @@ Layout differences
   routed stage counts port delays from the register that was at the mean
   clock arrival after the tree, and sign-off, which finds the mean on the
   routed design, read one input wire 20 ps tighter than the flow did (run 16).
+
+Spare cells
+-----------
+
+Release 1.2 carries spare cells at every level of the speed grade, so that a
+late fix of a few gates and registers can be made in metal. They are placed
+in clusters, fixed on the rows at the floorplan, before global placement, so
+that placement, the clock tree and routing treat them like any other cell.
+Every standard cell of a level lies within 20 um (Manhattan, cell to cluster
+centre) of a complete cluster; in the top this holds for every cell of the
+top's own logic (``scripts/spare_reach.py``, ``make 1125-spares``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one cluster
+     - Count
+   * - ``SDFHx1_ASAP7_75t_R`` scan flops, clock on the level's tree at a
+       nearby leaf, scan enable on ``scan_en``, scan input on the chain of
+       their clock, D tied low
+     - 2
+   * - ``INVx1``, ``INVx2``, ``BUFx2``
+     - 2, 1, 2
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+   * - ``AOI22x1``, ``OAI22x1``, ``XOR2x2``, ``XNOR2x2``, ``FAx1``
+     - 1 each
+   * - ``TIELOx1`` holding the gate inputs and flop D pins
+     - 3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Cells
+     - Area
+   * - Lane (each of the four instances)
+     - 16, on a 4 x 4 grid
+     - 304
+     - 37.1 um2 (1.4% of the synthesized cells)
+   * - Crosstalk partition
+     - 32, on an 8 x 4 grid
+     - 608
+     - 74.2 um2
+   * - Top
+     - 31 along the channels, strips and slot, and 4 gate-only groups
+     - 659
+     - 79.0 um2 (about 9.6% of the top's own cells)
+
+All spare cells are named ``spare_<cluster>_<n>``, and their tie cells
+``spare_tie_<cluster>_<n>`` with nets ``spare_tie_<cluster>_<n>_net``. The
+gates' inputs are tied and their outputs are open. The top's flops are on
+``core_clk`` (chain 20), and the two clusters within reach of the AXI bridge
+have a third flop on ``cfg_clk`` (chain 21). The rows of the top's west
+margin are narrower than a scan flop, so four gate-only groups serve its
+cells, and the nearest ``core_clk`` spare flops are 36 to 79 um away. Two
+``cfg_clk`` registers of the top's row channel near (144, 81) are about 85 um
+from the nearest ``cfg_clk`` spare flop. The spare flops put 32 flops on each
+lane's four chains (673 or 674 flops each), 64 on the crosstalk partition's
+(942 or 943) and 62 and 2 on the top's chains 20 and 21.
+
+``make handoff-1125`` writes each level's spare list (``LEVEL.spares.tsv``:
+instance, cell, location, orientation, cluster, chain).
 
 Metal-only changes
 ------------------

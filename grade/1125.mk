@@ -319,4 +319,4 @@ runs/crosstalk-1125-spares.png: $(G1125)/crosstalk/final.def flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS),$@,0.3,,spare_*)
 
 runs/$(TOP)-1125-spares.png: $(G1125)/$(TOP)/final.def flow/picture.tcl
-	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.45,,spare_* u_lane* u_crosstalk)
+	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.25,,spare_* u_lane* u_crosstalk)

@@ -1,10 +1,11 @@
 Run 19: metal-only rehearsal on the speed grade's lane
 ======================================================
 
-We rehearsed one metal-only change on a scratch copy of release 1.2's
-routed lane (``lane-1125`` with 16 spare clusters, second hand-over of the
-spare layout), to prove the procedure of ``eco/metal.mk`` before it is
-needed. The change is not released. Its patch, change file and sign-off
+We rehearsed one metal-only change on a scratch copy of the speed grade's
+routed lane with 16 spare clusters, to prove the procedure of
+``eco/metal.mk`` before it is needed. It was first made on an earlier layout
+of the spare lane, and then, with the same change file, on release 1.2's
+routed lane (the clean build of run 22), whose figures are given here. The change is not released. Its patch, change file and sign-off
 configuration stay as the procedure's worked example
 (``eco/rehearsal.patch``, ``eco/rehearsal.change``,
 ``signoff/lane-1125-rehearsal.toml``, ``designs/lane-1125-rehearsal.json``).
@@ -125,7 +126,7 @@ Sign-off
 
 ``signoff run signoff/lane-1125-rehearsal.toml -j 4 --only
 lock,design,bench,logic,timing,layout,decks --out build/so-rehearsal`` took
-16 minutes:
+12 to 16 minutes:
 
 .. code-block:: text
 
@@ -155,19 +156,19 @@ lock,design,bench,logic,timing,layout,decks --out build/so-rehearsal`` took
      - 2,559 of 2,683 registers proved, 124 on random cycles (``u_dfe.base``
        and others, none of the change), 0 differences in 64 runs
    * - Setup, func, SS / TT / FF
-     - +6.7 / +62.5 / +89.9 ps (``upstream_symbol[0]``)
+     - +10.3 / +56.9 / +80.6 ps (the lane's own port paths)
    * - Hold, func, SS / TT / FF
-     - +26.3 / +9.6 / +2.1 ps (``upstream_symbol[1]``)
+     - +24.3 / +12.3 / +8.8 ps (``upstream_symbol[1]``)
    * - ``read_data[4]`` D, setup SS / hold FF
      - +83.7 / +22.8 ps (start +159.4 / +21.9 ps)
    * - ``spare_10_0`` D, setup SS / hold FF
      - +318.2 / +31.1 ps
    * - DRC, router violations
-     - 0 (23,089 stock markers in 11 rules, not judged), 0
+     - 0 (23,051 stock markers in 11 rules, not judged), 0
    * - LVS
-     - 0 shorts, 0 of 23,652 nets open
+     - 0 shorts, 0 of 23,685 nets open
    * - Electrical, clocks
-     - pass, clock slew 38.5 ps, port skew 4.5 ps
+     - pass, clock slew 39.2 ps, port skew 3.4 ps
    * - Static drop, power at TT
      - 0.69%, 15.7 mW
 
@@ -217,8 +218,11 @@ Not checked
 - ``coverage``, ``mutants`` and ``gatesim`` did not run, and the run is not
   a release run. The specification, interface and model do not describe
   STATUS bit 4, because the change is not released.
-- The hand-over's DEF was taken as release 1.2's database. Release 1.2 is
-  not yet signed off, and a later lane needs the change file written again.
+- The first rehearsal ran on an earlier layout of the spare lane, whose
+  upstream ports' hold padding was still RVT. On release 1.2's lane the same
+  change file found every net it names with the expected function, and the
+  sign-off figures above are that run's. The ``read_data[4]`` and
+  ``spare_10_0`` slacks are the first run's.
 - ``scripts/eco_cone.py`` reads Liberty functions written with ``!``,
   ``*``, ``+`` and ``^``, as ASAP7's are, and enumerates cones of at most 20
   registers. A net with a wider cone, such as ``read_data[4]``'s next state,

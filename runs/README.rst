@@ -225,6 +225,33 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - not reported (incremental)
      - 0 router; drc passes
      - 3,098 (lane with SRAM and spares, unchanged)
+   * - 20
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - bench, coverage and mutants with the new cases, run-by-mutant trial
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - 21
+     - lane, crosstalk, chautauqua at 888.889 ps, with spare cells
+     - layout attempts, partial sign-off
+     - lane +6.6 to +10.1; crosstalk +9.4; top +66.5 (own), -11.6 to +10.9 (flat)
+     - not recorded
+     - lane +1.9 to +9.6; crosstalk +6.3; top +15.1 (own)
+     - lane 0; crosstalk 7 to 0; top 1 to 0
+     - 0 router; drc passes
+     - 3,101 (lane, with SRAM and spares), 5,984 (crosstalk), 840 (top, own logic)
+   * - 22
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - whole sign-off from one clean checkout, flat timing, release runs, release 1.2
+     - +10.1, +9.4, +71.3 (own), +10.9 (flat)
+     - 0
+     - +8.8, +6.3, +12.0 (own), +12.1 (flat)
+     - 0, 0, 0
+     - 0 router; drc passes
+     - 3,101 (lane, with SRAM and spares), 5,984 (crosstalk), 840 (top, own logic)
 
 Records:
 
@@ -260,3 +287,11 @@ Records:
   1.1.
 - ``19-metal-only-rehearsal.rst``: one change made on the spare cells of
   release 1.2's lane by the metal-only procedure, with its sign-off.
+- ``20-release-1.2-bench.rst``: the bench's open gaps in the speed grade: three
+  cases in the place of released runs, mutants with and without the proof's
+  replacement, the negative rail and the enable rule.
+- ``21-spare-cells.rst``: the speed grade laid out again with spare cells,
+  the global route's overflow and the lane's upstream ports.
+- ``22-release-1.2-signoff.rst``: release 1.2 from one clean ``make
+  signoff-1125``, its release runs, worst paths, flat timing, power, drop,
+  SLVT and spares.

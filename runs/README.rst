@@ -219,9 +219,9 @@ and detailed route. Area is the placed cell area of the level's own cells.
    * - 19
      - lane-1125-rehearsal
      - metal-only change on release 1.2's routed lane, sign-off without coverage, mutants and gate simulation (not released)
-     - +6.7
+     - +10.3
      - 0
-     - +2.1
+     - +8.8
      - not reported (incremental)
      - 0 router; drc passes
      - 3,098 (lane with SRAM and spares, unchanged)

@@ -252,6 +252,15 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - 0, 0, 0
      - 0 router; drc passes
      - 3,101 (lane, with SRAM and spares), 5,984 (crosstalk), 840 (top, own logic)
+   * - 23
+     - lane, crosstalk, chautauqua, lane-final, chautauqua-final
+     - release 1.0 from one clean checkout after release 1.2
+     - as run 13
+     - 0
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
 
 Records:
 
@@ -295,3 +304,5 @@ Records:
 - ``22-release-1.2-signoff.rst``: release 1.2 from one clean ``make
   signoff-1125``, its release runs, worst paths, flat timing, power, drop,
   SLVT and spares.
+- ``23-release-1.0-after-1.2.rst``: release 1.0 of both revisions from a clean
+  ``make signoff`` after release 1.2, identical to run 13.

@@ -194,21 +194,21 @@ and the renamed register was proved, not left to random cycles. The
 rehearsal's ``spare_10_0`` was likewise matched to
 ``u_registers.frozen_seen`` with no setting.
 
-Trial on release 1.1 and the first hand-over
---------------------------------------------
+Trial on release 1.1 and the first spare layout
+-----------------------------------------------
 
-Before the spare layout arrived, we ran the stage on a copy of release
+Before the spare layout existed, we ran the stage on a copy of release
 1.1's routed lane, moving three tie-driven flop inputs between tie cells and
 one onto a new net. Detailed routing finished with no violation in 1 s and
 the whole stage in 13 s. The DEF differed from the start in its 6 touched
 nets and one neighbour (``u_ffe._03816_``), whose wires the router moved.
 
-The first hand-over of the spare layout named each tie net like its tie
+The first layout with spare cells named each tie net like its tie
 cell. Sign-off's netlist reader refuses that ("Cannot add cell
 ``spare_tie_0_0`` because a signal with the same name ..."), so ``equiv``,
 ``rtl``, ``structure``, ``crossings``, ``frozen``, ``power`` and ``ir``
 failed to run on it, and the tie nets had no parasitics. The second
-hand-over names them ``spare_tie_<cluster>_<n>_net`` and was laid out again,
+layout names them ``spare_tie_<cluster>_<n>_net`` and was laid out again,
 so the change file was written afresh: four of the nets that it used had
 other names or places.
 

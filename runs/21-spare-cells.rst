@@ -44,7 +44,7 @@ the routed lane with cluster 0 removed (428 cells beyond 20 um, the farthest
 34.3 um), which ``make 1125-spares`` repeats. Removing an inner cluster of
 the lane does not fail it, since the grid reaches those cells twice.
 
-The first lane handed on named each tie net like its tie cell, which the
+The first lane with spares named each tie net like its tie cell, which the
 sign-off netlist reader refuses ("Cannot add cell spare_tie_0_0 because a
 signal with the same name ..."); the tie nets are now
 ``spare_tie_<cluster>_<n>_net``.

@@ -165,8 +165,10 @@ Open items, and what was noticed and left alone:
   flags are still low, and an inner window place's valid bit (mutant 16, and
   8 at the top) changes one word's `wv`, which every five-word `dv` holding
   it also holds with a valid neighbour. The sign-off command's proof sees
-  them at the partition's own ports. The partition reads 27 of 30 without the
-  proof's replacement of the Booth sign mutant, and 28 with it (runs 20, 22).
+  them at the partition's own ports. A bench of the partition alone would
+  show them, but it would count only as an extra bench, not at a release.
+  The partition reads 27 of 30 without the proof's replacement of the Booth
+  sign mutant, and 28 with it (runs 20, 22).
 - Release 1.2: `lane-1125` reads exactly 26 of 30 without the proof's
   replacement of its carry-save mutant (27 with it); its other survivors
   change no chip output either (run 20). At the top, one mutant (a crosstalk
@@ -186,6 +188,9 @@ Open items, and what was noticed and left alone:
   are served by gate-only groups, with the nearest `core_clk` spare flops 36
   to 79 um away, and two `cfg_clk` registers of the row channel near
   (144, 81) lie about 85 um from the nearest `cfg_clk` spare flop (run 21).
+- The picture rule's outlines draw nothing: the batch layout viewer accepts
+  no selection. The spare pictures (`runs/*-1125-spares.png`) leave every
+  other cell and wire out instead.
 - Release 1.2: the metal-only rehearsal is not released; coverage, mutants
   and gate simulation were not run on it, and the specification does not
   describe its STATUS bit (run 19).

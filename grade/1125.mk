@@ -256,7 +256,8 @@ signoff-1125:
 # partition port, the LMS accumulators' setup slack in each partition's own
 # run (at least 15 ps, review case G1), the static drop of each rail,
 # partition and top added, against the specification's 3%, the SLVT share
-# of every routed level, and the spare cells' share of power
+# of every routed level, the spare cells' share of power, and the power
+# breakdown with the logic power
 routed-figures-1125:
 	$(call route_overflow,$(foreach part,$(PARTITIONS),$(G1125)/$(part)/orfs/logs/asap7/$(part)/base/5_1_grt.log) \
 	  $(G1125)/$(TOP)/routed/orfs/logs/asap7/$(TOP)/base/5_1_grt.log)
@@ -266,6 +267,7 @@ routed-figures-1125:
 	python3 scripts/accumulator_slack.py $(BUILD)/signoff/crosstalk-1125 --min 15
 	python3 scripts/ir_sum.py --top $(BUILD)/signoff/$(TOP)-1125 $(BUILD)/signoff/lane-1125 $(BUILD)/signoff/crosstalk-1125
 	python3 scripts/spare_power.py $(foreach config,$(G1125_CONFIGS),$(BUILD)/signoff/$(config))
+	python3 scripts/power_breakdown.py --signoff $(BUILD)/signoff --out $(G1125)/power
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/final.def --netlist $(G1125)/lane/synth.v --only slvt
 	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/final.def --netlist $(G1125)/crosstalk/synth.v --only slvt
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/final.def --netlist $(G1125)/$(TOP)/synth.v \
@@ -320,3 +322,44 @@ runs/crosstalk-1125-spares.png: $(G1125)/crosstalk/final.def flow/picture.tcl
 
 runs/$(TOP)-1125-spares.png: $(G1125)/$(TOP)/final.def flow/picture.tcl
 	$(call picture,$<,$(LAYOUT_LEFS) $(foreach part,$(PARTITIONS),$(G1125)/$(part)/views/$(part).lef),$@,0.25,,spare_* u_lane* u_crosstalk)
+
+# POWER BREAKDOWN
+# Each level's power from its sign-off run, by unit, threshold class and clock
+# gate, and the logic power that the grade's power goal is on: the top's
+# power less the four SRAM instances as the command counts them. The test
+# runs the script on a small written run and on broken copies of it, each of
+# which must fail with its own message.
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_OUT ?= $(G1125)/power
+G1125_POWER_TEST = $(G1125)/power-test
+
+.PHONY: 1125-power-breakdown 1125-power-breakdown-test
+1125-power-breakdown:
+	python3 scripts/power_breakdown.py --signoff $(POWER_SIGNOFF) --out $(POWER_OUT)
+
+# $(call g1125_power_bad,CASE,COMMAND ON THE COPY,EXPECTED MESSAGE)
+define g1125_power_bad
+	rm -rf $(G1125_POWER_TEST)/$1 && cp -r $(G1125_POWER_TEST)/good $(G1125_POWER_TEST)/$1
+	cd $(G1125_POWER_TEST)/$1 && $2
+	@if python3 scripts/power_breakdown.py --signoff $(G1125_POWER_TEST)/$1 --out $(G1125_POWER_TEST)/$1-out \
+	  > $(G1125_POWER_TEST)/$1.log; then echo "FAIL the power breakdown passes the case $1"; exit 1; fi
+	@grep -E '^FAIL power breakdown: .*$3' $(G1125_POWER_TEST)/$1.log \
+	  || { cat $(G1125_POWER_TEST)/$1.log; echo "FAIL the case $1 fails without the message '$3'"; exit 1; }
+
+endef
+
+1125-power-breakdown-test:
+	rm -rf $(G1125_POWER_TEST)
+	python3 scripts/power_breakdown_case.py $(G1125_POWER_TEST)/good
+	python3 scripts/power_breakdown.py --signoff $(G1125_POWER_TEST)/good --out $(G1125_POWER_TEST)/good-out \
+	  > $(G1125_POWER_TEST)/good.log || { cat $(G1125_POWER_TEST)/good.log; exit 1; }
+	@tail -2 $(G1125_POWER_TEST)/good.log
+	$(call g1125_power_bad,truncated,head -c -30 lane-1125/power/instances.tsv > cut && mv cut lane-1125/power/instances.tsv,instances.tsv line [0-9]+ is not read)
+	$(call g1125_power_bad,no-figure,sed -i 's/"internal_power_mw"/"internal_power"/' crosstalk-1125/report.json,has no figure internal_power_mw)
+	$(call g1125_power_bad,no-spares,sed -i '/^spare_/d' chautauqua-1125/power/instances.tsv,the unit spares is empty)
+	$(call g1125_power_bad,no-lms,sed -i 's/accumulator\[0\]/tap[0]/' lane-1125/power/instances.tsv lane-1125/layout/final.v,no register of the unit LMS updaters)
+	$(call g1125_power_bad,sum,sed -i '/^clkbuf_leaf_1_core_clk/d' lane-1125/power/instances.tsv,units sum to .* against power_mw)
+	$(call g1125_power_bad,activity,sed -i '3s/{.*}/{fast}/' lane-1125/activity/activity.tcl,activity.tcl line 3 is not read)
+	$(call g1125_power_bad,own-run,sed -i 's/each lane counts with the [0-9.]*/each lane counts with the 9.99/' chautauqua-1125/report.json,own run reads)
+	$(call g1125_power_bad,no-netlist,rm lane-1125/layout/final.v,final.v is missing)
+	@echo "PASS the power breakdown passes the written run and fails each broken copy"

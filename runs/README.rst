@@ -261,6 +261,15 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - as run 13
      - as run 13
      - as run 13
+   * - 24
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - power breakdown of run 22's sign-off runs (logic power 44.75 mW)
+     - as run 22
+     - 0
+     - as run 22
+     - as run 22
+     - as run 22
+     - as run 22
 
 Records:
 
@@ -306,3 +315,6 @@ Records:
   SLVT and spares.
 - ``23-release-1.0-after-1.2.rst``: release 1.0 of both revisions from a clean
   ``make signoff`` after release 1.2, identical to run 13.
+- ``24-power-breakdown-1.2.rst``: release 1.2's power by unit, threshold
+  class and clock gate, its logic power (44.75 mW) and the levers for
+  release 1.3.

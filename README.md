@@ -257,7 +257,7 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the speed grade's lock and design checks and its bench at `lane-1125` and `crosstalk-1125`, the grade's lane through placement with the spares' reach, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level |
+| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the speed grade's lock and design checks and its bench at `lane-1125` and `crosstalk-1125`, the grade's lane through placement with the spares' reach, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level, and the power breakdown's test |
 | `make signoff` | both revisions: every level to GDS and views, the own checks, flat timing, the loop timing, a whole sign-off run of each level (partitions first), and the summed drop and SLVT shares; `SIGNOFF_FLAGS=--record` records the runs' figures |
 | `make signoff-base`, `make signoff-final` | one revision of the above |
 | `make final` | the final revision: the patched tree, the final lane, and the top linked to it with its views and flat timing |
@@ -268,6 +268,7 @@ to a cache folder.
 | `make 1125-layout`, `make 1125-checks` | the grade's layouts with flat timing, and its own checks |
 | `make handoff-1125`, `make pictures-1125`, `make release-1125` | the grade's views and spare-cell lists in `build/handoff/1125`, its routed pictures in `runs/`, and `signoff run --release` at each of its levels |
 | `make 1125-cases-patch` | writes the grade's new cases from the model into `grade/1125-cases.patch`, which may only add case folders |
+| `make 1125-power-breakdown`, `make 1125-power-breakdown-test` | each grade level's power by unit, threshold class and clock gate, and the logic power, from the sign-off runs in `POWER_SIGNOFF` (default `build/signoff`) into `POWER_OUT` (default `build/1125/power`); the test runs it on a small written run and on broken copies of it, which must fail |
 | `make 1125-spares`, `make 1125-negative-rail` | the spares' reach, counts and lists at every level (with a lane missing a cluster, which must fail), and the negative-rail constant mutants, both part of `make 1125-checks` |
 | `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of release 1.2's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |

@@ -441,5 +441,105 @@ to S3, and the plan was fixed before any run.
        gate-only groups in the top, since a cell of a 10.8 um channel is
        within 20 um of a centre only up to about 14 um along it.
      - ``scripts/spare_reach.py`` at every level, seen to fail on a layout
-       with a cluster removed, and the spare counts and areas in the README
-       (runs 21 and 22)
+       with a cluster removed, and the spare counts and areas of release 1.2
+       (doc/release_history.rst, runs 21 and 22)
+
+
+Power recovery and release 1.3
+------------------------------
+
+The plan to cut the speed grade's logic power on the sustained workload by a
+tenth was reviewed against release 1.2 before any change, hunting faults that
+would fail a target or a sign-off check, measure a cut that is not real,
+change the function at the ports or break an earlier release. The review
+found P1 to P5, and the plan was fixed before any run. P6 was found while
+the breakdown was measured. The SRAM's 2.12 mW at 1.125 GHz, the spare flops
+on ungated leaves and the ports' behaviour cycle for cycle held up, and no
+lever touches the tap-1 loop or the adaptation path.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - The sign-off command adds the locked 2.12 mW to the SRAM Liberty's own
+       power. Both clock pins are on the lane's ungated clock at 1.345 pJ an
+       edge, 2 x 2 x 1.345 pJ x 1.125 GHz = 6.05 mW, and with 0.13 mW of
+       leakage each SRAM counts about 8.3 mW, the four about 33 mW of the
+       top's 78.0 mW. A gate on the SRAM clocks, which see one access in
+       eight cycles, would show a cut of about 21 mW, nearly three times the
+       goal, from the model alone. The instance list also leaves out the
+       2.12 mW and, at the top, each partition's own-run power, so a sum
+       checked to 1% fails as planned.
+     - serious
+     - The goal is on logic power, the top's power less the four SRAM
+       instances' counted power. The SRAMs, their clock pins and their
+       wrapper are no lever. The breakdown adds each macro's 2.12 mW and each
+       partition copy's own-run power before its sum check, and the
+       integration notes say how the SRAM is counted.
+     - ``scripts/power_breakdown.py`` at every level, seen to fail on a bad
+       input (``make 1125-power-breakdown-test``), and release 1.2's logic
+       power from its own build (run 24)
+   * - P2
+     - Recovery of threshold and size from the lane's own slack. The FFE
+       accumulator keeps +61.7 ps in the lane's run but +10.9 ps flat, so
+       spending the lane's slack down to the +15 ps floor leaves flat timing
+       about -36 ps. The upstream hold padding is SLVT on purpose (a 9.3 ps
+       window with RVT), and a recovery by slack would take it.
+     - serious
+     - The cells of every partition-port path and the upstream padding are
+       left alone. A lane endpoint keeps at least release 1.2's gap between
+       its own and its flat slack, and flat timing is read at global route
+       after each step.
+     - the grade's clean build (run 26): flat timing at every corner and the
+       port windows
+   * - P3
+     - On ``echo_workload`` every ADC valid is high from word 64, every tap
+       adapts and glitches are not counted, so isolation behind a valid
+       moves the figure by under 2%. At TT an SLVT buffer leaks 13.7 nW
+       against 1.36 nW in LVT, so all 39,800 SLVT cells made LVT would save
+       under 0.5 mW. Two of the three planned levers cannot reach the goal.
+     - serious
+     - Each lever gets an estimate from the breakdown before it is built.
+       The clock tree and sizing are expected to carry most of the cut, and
+       isolation is used only where a result goes unused while valid is
+       high.
+     - the table of levers in runs 24 and 26, each lever's estimate beside
+       its measured share
+   * - P4
+     - ``flow/place_repair.tcl`` and the clock tree scripts are read by every
+       level of release 1.0. A recovery step written there lays out all five
+       of release 1.0's levels again with other cells, and their figures no
+       longer match run 13.
+     - serious
+     - Every change lives in the grade's own hooks and settings, and the
+       scripts that release 1.0 reads stay byte-identical.
+     - ``make signoff`` of release 1.0 after release 1.3, its routed DEFs
+       identical to run 13's (run 27)
+   * - P5
+     - The bench is locked and cannot reach inside the design, so a
+       testbench assertion that a held register's value is never read has
+       nowhere to go.
+     - minor
+     - Each register that a change holds instead of loading has a proof, or
+       an assertion in the RTL that every bench run checks.
+     - the RTL assertions in the grade's power patch
+       (``grade/1125-power.patch``), checked by every bench run
+   * - P6
+     - In the command's workload run the ADC valid inputs are high for about
+       31% of the run (activity duty 0.31 on ``adc_valid``), because the
+       first part of the run configures the block through the register bus.
+       Registers that load the same value while no valid word arrives carry
+       much of the logic power, whereas the plan took valid to be high from
+       word 64 through the whole measurement.
+     - serious
+     - The cut is reported with the share of it that comes from the idle
+       part of the run. A lever holds a register only when the register
+       would load its own value, so the function is unchanged in every
+       cycle.
+     - the table of levers in run 26

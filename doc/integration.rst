@@ -121,6 +121,15 @@ Layers and power
   grid 0.39%, so the worst rail sums to 1.02%. In the final revision (run 13)
   the lane drops 0.65% and the top's grid 0.36%, 0.99% in all. The sign-off analysis feeds the
   block over all its M7 pins, so the chip's own grid and bumps come on top.
+- The sign-off command counts each deskew SRAM at the locked figure of the
+  limits (2.0 mW a macro, 2.12 mW in the speed grade) added to the SRAM
+  Liberty's own power. The Liberty's two clock pins sit on the lane's
+  ungated clock and cost about 6 mW more a macro, so each SRAM counts about
+  8.3 mW in the speed grade (release 1.2's lane run: 8.315 mW of macro
+  power, 6.195 mW of it the Liberty's own, run 22) and about 7.8 mW in
+  release 1.0 (7.848 mW, 5.848 mW of it the Liberty's own, run 23). Drop and
+  power at the top are therefore conservative against the specification's
+  2 mW a macro.
 
 Scan
 ----
@@ -188,12 +197,15 @@ handoff-1125`` alone) writes its views to ``build/handoff/1125/``.
    * - AXI inside the top, each way
      - 1,882.4 - 1,030 - 28 = 824.4 ps, less setup
      - 1,777.8 - 1,030 - 28 = 719.8 ps, less setup (700 ps planned)
-   * - SRAM power
+   * - SRAM power in the limits
      - 2.0 mW a macro
      - 2.12 mW a macro
+   * - SRAM power as counted at TT (limits and the Liberty's own)
+     - 7.85 mW a macro (run 23)
+     - 8.32 mW a macro (run 22)
    * - Power at TT on the workload (top, all levels)
-     - 74.0 mW
-     - 77.5 mW (run 17), each lane's SRAM counted at 2.12 mW
+     - 74.0 mW (run 13)
+     - 77.5 mW (run 17), each SRAM counted as above
    * - Static drop, worst rail, partition and top added
      - 0.99%
      - 1.06% (VSS: lane 0.69% and top 0.37%, run 17); VDD 1.01%
@@ -247,6 +259,110 @@ Layout differences
   routed stage counts port delays from the register that was at the mean
   clock arrival after the tree, and sign-off, which finds the mean on the
   routed design, read one input wire 20 ps tighter than the flow did (run 16).
+
+Power of release 1.3
+--------------------
+
+Release 1.3 is to lower the speed grade's logic power at TT on
+``echo_workload`` to at most 90% of release 1.2's. Logic power is the
+``chautauqua-1125`` run's power less the four SRAM instances' counted power
+(see "Layers and power"). The figures below come from the clean build's
+sign-off runs through ``scripts/power_breakdown.py`` and are TBD until that
+build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at TT (mW)
+     - Internal, switching, leakage (mW)
+     - Clock, sequential, combinational, macro (mW)
+     - Logic power (mW)
+   * - ``lane-1125``
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - ``crosstalk-1125``
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+   * - ``chautauqua-1125``, whole block
+     - TBD
+     - TBD
+     - TBD
+     - TBD
+
+Release 1.2's logic power, from its own build by the same script, is TBD.
+Release 1.3's is TBD, a ratio of TBD.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - ``lane-1125`` (mW)
+     - ``crosstalk-1125`` (mW)
+     - ``chautauqua-1125``, own logic (mW)
+   * - FFE
+     - TBD
+     - TBD
+     - TBD
+   * - DFE and slicer
+     - TBD
+     - TBD
+     - TBD
+   * - LMS updaters
+     - TBD
+     - TBD
+     - TBD
+   * - Echo canceller
+     - TBD
+     - TBD
+     - TBD
+   * - Deskew FIFO logic
+     - TBD
+     - TBD
+     - TBD
+   * - SRAM, as counted
+     - TBD
+     - TBD
+     - TBD
+   * - Crosstalk filters
+     - TBD
+     - TBD
+     - TBD
+   * - Delay lines
+     - TBD
+     - TBD
+     - TBD
+   * - Update path
+     - TBD
+     - TBD
+     - TBD
+   * - Register bank
+     - TBD
+     - TBD
+     - TBD
+   * - Clock tree buffers
+     - TBD
+     - TBD
+     - TBD
+   * - Clock gates
+     - TBD
+     - TBD
+     - TBD
+   * - Spares
+     - TBD
+     - TBD
+     - TBD
+   * - Partition copies, own-run power
+     - TBD
+     - TBD
+     - TBD
+
+Leakage by threshold class at the typical and fast corners, and each clock
+gate's open share on the workload: TBD.
 
 Spare cells
 -----------

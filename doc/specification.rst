@@ -1220,5 +1220,8 @@ Power
 
 Partitions use M1 to M6 with supply pins on M6. The top adds M7 straps over
 everything and joins the partitions' M6 pins. The static drop budget of 3% per
-rail is split into 2% inside each partition and 1% at the top. Each SRAM
-counts 2 mW.
+rail is split into 2% inside each partition and 1% at the top. The budget
+assumes 2 mW for each SRAM. The sign-off analysis adds the SRAM Liberty's own
+clock and leakage power to that figure and counts each SRAM at about 7.8 mW
+(8.3 mW in the speed grade), so the drop it reports is conservative
+(doc/integration.rst, "Layers and power").

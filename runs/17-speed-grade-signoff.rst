@@ -161,6 +161,10 @@ The summed drop per rail (``scripts/ir_sum.py``, partition and top added):
 Power rises from 74.0 mW in release 1.0 to 77.5 mW at the top, 4.8% for a
 clock 5.9% faster; the SRAMs count 2.12 mW each, as the grade's limits give.
 
+Correction: the command adds the limits' 2.12 mW to the SRAM Liberty's own
+power, so each SRAM counts 8.315 mW in this lane run, 6.195 mW of it the
+Liberty's own (doc/integration.rst, "Layers and power").
+
 Five worst paths of each level
 ------------------------------
 

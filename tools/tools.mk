@@ -114,6 +114,18 @@ define equivalence
 endef
 comma := ,
 
+# SIMULATION OF THE BENCH AS A PROGRAM
+# $(call verilate,TOP,OBJECT FOLDER,FILES AND OPTIONS) builds OBJECT FOLDER/bench.
+# Unknown starting values are drawn as in sign-off's activity run, and
+# bench_run_options gives that run's seed.
+SIMULATOR_EXE ?= poppy
+define verilate
+	$(SIMULATOR_EXE) verilate --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+	  --top-module $1 --Mdir $2 -o bench -j $(THREADS) $3
+endef
+bench_run_options = +verilator+seed+1
+
 # PICTURE
 # laypnr draws no pictures, so OpenROAD itself reads the DEF.
 # $(call picture,DEF,LEFS,PNG,MICRONS PER PIXEL,INSTANCES TO OUTLINE[,ONLY THESE INSTANCES])

@@ -363,3 +363,5 @@ endef
 	$(call g1125_power_bad,own-run,sed -i 's/each lane counts with the [0-9.]*/each lane counts with the 9.99/' chautauqua-1125/report.json,own run reads)
 	$(call g1125_power_bad,no-netlist,rm lane-1125/layout/final.v,final.v is missing)
 	@echo "PASS the power breakdown passes the written run and fails each broken copy"
+
+include grade/power.mk

@@ -13,8 +13,10 @@ from pathlib import Path
 
 
 def build_and_run(tree, test, work, jobs, models):
+    # The bench's own file list, with any module that a later patch of the tree adds
     files = [str(tree / line.strip()) for line in (tree / "tb" / "files.f").read_text().splitlines()
              if line.strip()]
+    files += [str(path) for path in sorted(tree.glob("rtl/*/*.sv")) if str(path) not in files]
     objects = work / "obj"
     build = subprocess.run(
         ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",

@@ -410,20 +410,25 @@ top's own logic (``scripts/spare_reach.py``, ``make 1125-spares``).
      - 74.2 um2
    * - Top
      - 31 along the channels, strips and slot, and 4 gate-only groups
-     - 659
-     - 79.0 um2 (about 9.6% of the top's own cells)
+     - 660
+     - 79.3 um2 (about 9.6% of the top's own cells)
 
 All spare cells are named ``spare_<cluster>_<n>``, and their tie cells
 ``spare_tie_<cluster>_<n>`` with nets ``spare_tie_<cluster>_<n>_net``. The
 gates' inputs are tied and their outputs are open. The top's flops are on
-``core_clk`` (chain 20), and the two clusters within reach of the AXI bridge
-have a third flop on ``cfg_clk`` (chain 21). The rows of the top's west
-margin are narrower than a scan flop, so four gate-only groups serve its
-cells, and the nearest ``core_clk`` spare flops are 36 to 79 um away. Two
-``cfg_clk`` registers of the top's row channel near (144, 81) are about 85 um
-from the nearest ``cfg_clk`` spare flop. The spare flops put 32 flops on each
-lane's four chains (673 or 674 flops each), 64 on the crosstalk partition's
-(942 or 943) and 62 and 2 on the top's chains 20 and 21.
+``core_clk`` (chain 20). Three clusters have a third flop on ``cfg_clk``
+(chain 21): the two within reach of the AXI bridge, and the row-channel
+cluster at (154.6, 78.8) nearest to the ``cfg_clk`` reset synchronizer
+(``u_cfg_reset``), whose two registers are the only ``cfg_clk`` registers
+outside the host fence. Their place is known only after placement, so that
+flop (``spare_5_16``) is added then, on a free site of the cluster about
+15 um from them, and hangs on the synchronizer's own clock tap. Every
+``cfg_clk`` register lies within 20 um of a ``cfg_clk`` spare flop. The rows
+of the top's west margin are narrower than a scan flop, so four
+gate-only groups serve its cells, and the nearest ``core_clk`` spare flops
+are 36 to 79 um away. The spare flops put 32 flops on each lane's four
+chains (673 or 674 flops each), 64 on the crosstalk partition's (942 or 943)
+and 62 and 3 on the top's chains 20 and 21 (651 and 88 flops).
 
 ``make handoff-1125`` writes each level's spare list (``LEVEL.spares.tsv``:
 instance, cell, location, orientation, cluster, chain).

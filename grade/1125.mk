@@ -60,8 +60,10 @@ G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lan
                            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_out_hold.tcl \
                            POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair_1125.tcl ROUTED_SETUP_MARGIN=45 \
                            $(G1125_SPARES) SPARE_CENTRES=$(G1125_TOP_SPARE_CENTRES) \
-                           SPARE_GATE_GROUPS=$(G1125_TOP_SPARE_GATE_GROUPS) SPARE_SECOND_CLOCK=cfg_clk:host
-G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl $(G1125_SPARE_FILES)
+                           SPARE_GATE_GROUPS=$(G1125_TOP_SPARE_GATE_GROUPS) SPARE_SECOND_CLOCK=cfg_clk:host \
+                           POST_DETAIL_PLACE_TCL=$(CURDIR)/flow/spare_second_clock.tcl
+G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl $(G1125_SPARE_FILES) \
+                           flow/spare_second_clock.tcl
 
 # SPARE CELLS
 # Fixed clusters for metal-only fixes, placed on the rows after the power
@@ -77,6 +79,12 @@ G1125_chautauqua_FILES   = flow/scan_out_hold.tcl tools/routed_repair_1125.tcl $
 # can't hold a scan flop and take gate-only groups. Clusters that overlap a
 # fence join its group, and the fence grows to hold them, before global
 # placement (flow/spare_groups.tcl).
+# The clusters within reach of the host fence hold a third flop, on cfg_clk.
+# The cfg_clk reset synchronizer (u_cfg_reset) holds the only cfg_clk
+# registers outside that fence, which the placer puts in the row channel near
+# (144, 81), 85 um from those flops. After the placement's repair the cluster
+# nearest to such a register takes a cfg_clk flop of its own, on a free place
+# (flow/spare_second_clock.tcl, which runs the level's own repair first).
 G1125_SPARES      = POST_PDN_TCL=$(CURDIR)/flow/spare_cells.tcl PRE_GLOBAL_PLACE_TCL=$(CURDIR)/flow/spare_groups.tcl \
                     SPARE_CLOCK=core_clk
 G1125_SPARE_FILES = flow/spare_cells.tcl flow/spare_groups.tcl

@@ -92,7 +92,8 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--lef", action="append", default=[], help="another LEF, such as a partition's view")
     parser.add_argument("--reach", type=float, default=REACH_UM)
-    parser.add_argument("--second-clock", help="CLOCK:REGION: a cluster within reach of the region holds a spare flop on the clock")
+    parser.add_argument("--second-clock", help="CLOCK:REGION: a cluster within reach of the region, and every register "
+                        "of the clock, has a spare flop on the clock within reach")
     parser.add_argument("--list", help="writes the spare-cell list (instance, cell, location, cluster, chain) to this file")
     parser.add_argument("--drop-cluster", type=int, action="append", default=[],
                         help="takes this cluster out before measuring, to show that the check fails without it")
@@ -206,8 +207,8 @@ def main():
                         + ", ".join(f"{name} at ({x:.1f}, {y:.1f}) {distance:.1f} um" for distance, name, (x, y) in beyond[:3]))
 
     # SECOND CLOCK
-    # Every cluster within reach of the region gets a spare flop of the clock;
-    # registers of that clock elsewhere are reported with their nearest one.
+    # Every cluster within reach of the region gets a spare flop of the clock,
+    # and every register of that clock lies within reach of one.
     second_notes = []
     if arguments.second_clock:
         clock, region = arguments.second_clock.split(":")
@@ -227,15 +228,20 @@ def main():
         registers = [centre_of(masters, one) for name, one in design.components.items()
                      if not SPARE.fullmatch(name) and one.master.startswith(("SDF", "DFF"))
                      and clock_of(design, masters, name) == clock]
-        far = sorted((min((manhattan(where, spare) for spare in spares_on_clock), default=float("inf")), where)
-                     for where in registers)
-        far = [item for item in far if item[0] > arguments.reach]
+        nearest = sorted((min((manhattan(where, spare) for spare in spares_on_clock), default=float("inf")), where)
+                         for where in registers)
+        far = [item for item in nearest if item[0] > arguments.reach]
         if not spares_on_clock:
             failures.append(f"no spare flop on {clock}")
-        if far:
-            second_notes.append(f"{len(far)} of {len(registers)} registers on {clock} lie beyond {arguments.reach:g} um "
-                                f"of a spare flop of their clock, the farthest {far[-1][0]:.1f} um at "
-                                f"({far[-1][1][0]:.1f}, {far[-1][1][1]:.1f})")
+        elif not registers:
+            failures.append(f"no register on {clock}")
+        elif far:
+            failures.append(f"{len(far)} of {len(registers)} registers on {clock} lie beyond {arguments.reach:g} um "
+                            f"of a spare flop of their clock, the farthest {far[-1][0]:.1f} um at "
+                            f"({far[-1][1][0]:.1f}, {far[-1][1][1]:.1f})")
+        else:
+            second_notes.append(f"{len(registers)} registers on {clock}, the farthest {nearest[-1][0]:.1f} um "
+                                f"from a spare flop of their clock at ({nearest[-1][1][0]:.1f}, {nearest[-1][1][1]:.1f})")
 
     # REPORT
     spare_cells = [cell for cluster in clusters.values() for cell in cluster.cells]

@@ -111,7 +111,12 @@ G1125_MAKE = $(MAKE) --no-print-directory BUILD=$(G1125) RTL_DIR=$(G1125_TREE)/r
     $(level)_LAYOUT_FILES="$(G1125_$(level)_FILES)")
 
 # SOURCES
-# The released tree with the final revision's patch, then the grade's.
+# The released tree with the final revision's patch, then the grade's: the
+# cases of release 1.2 (grade/1125-cases.patch) and the power recovery of
+# release 1.3 (grade/1125-power.patch). The power patch stops the clock of a
+# delay line or pipeline stage only in a cycle in which it would load its
+# own value, so every register holds what release 1.2's RTL would hold, and
+# an assertion in the RTL checks that in every bench run (runs 24 and 25).
 $(G1125)/stamps/tree: FORCE
 	$(call stamp,$@,eco/final.patch $(G1125_PATCHES) $(FROZEN_FILES),)
 
@@ -163,6 +168,15 @@ G1125_CASES_PATCH = grade/1125-cases.patch
 1125-crosstalk: $(G1125_TREE)/applied
 	$(G1125_MAKE) -j1 THREADS=4 def-crosstalk views-crosstalk gds-crosstalk
 
+# A change to a partition is judged at global route, on its timing, overflow
+# and power estimate, before it is routed in detail.
+.PHONY: 1125-global-route
+1125-global-route: $(G1125_TREE)/applied
+	$(MAKE) --no-print-directory -j2 1125-global-route-lane 1125-global-route-crosstalk
+
+1125-global-route-%: $(G1125_TREE)/applied
+	$(G1125_MAKE) -j1 THREADS=4 global-route-$*
+
 1125-top: 1125-partitions
 	$(G1125_MAKE) -j1 THREADS=8 def-$(TOP) gds-top views-top
 	$(MAKE) --no-print-directory $(G1125)/$(TOP)/flat_timing.txt
@@ -210,11 +224,37 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/placed.def --netlist $(G1125)/$(TOP)/synth.v \
 	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
 	$(MAKE) --no-print-directory 1125-spares
+	$(MAKE) --no-print-directory 1125-gate-enable-timing
+
+# CLOCK GATE ENABLES
+# Every clock gate's enable at the slow corner on the routed partition,
+# timed against the gate's own clock pin. The rules are read by the grade's
+# own make, whose BUILD is the grade's folder.
+define gate_enable_rules
+$(BUILD)/$1/gate_enable_timing.txt: $(BUILD)/$1/final.def flow/gate_enable_timing.tcl
+	$$(call layout_script,$1,flow/gate_enable_timing.tcl,gate_enable_timing.log)
+endef
+$(foreach part,$(PARTITIONS),$(eval $(call gate_enable_rules,$(part))))
+
+.PHONY: gate-enable-timing 1125-gate-enable-timing
+gate-enable-timing: $(foreach part,$(PARTITIONS),$(BUILD)/$(part)/gate_enable_timing.txt)
+
+# The lane's report with one slack made negative must fail the check.
+1125-gate-enable-timing:
+	$(G1125_MAKE) -j1 THREADS=4 gate-enable-timing
+	python3 scripts/gate_enable_check.py $(foreach part,$(PARTITIONS),$(G1125)/$(part)/gate_enable_timing.txt)
+	@mkdir -p $(G1125)/checks
+	sed '2s/ max \([0-9]\)/ max -\1/' $(G1125)/lane/gate_enable_timing.txt > $(G1125)/checks/gate_enable_negative.txt
+	@if python3 scripts/gate_enable_check.py $(G1125)/checks/gate_enable_negative.txt; then \
+	  echo "FAIL the enable check passes a negative slack"; exit 1; fi
+	@echo "PASS the enable check fails on a negative slack"
 
 # SPARE CELLS OF EVERY LEVEL
 # Reach, counts, areas and chains on the placed and the routed DEF, and the
 # spare-cell lists for the hand-off from the routed one. The lane without its
-# corner cluster must fail the check, which shows that it can fail.
+# corner cluster must fail the check, which shows that it can fail, and so
+# must the lane with a spare flop moved behind a clock gate, since the spare
+# flops stay on free-running leaves.
 G1125_SPARES_OUT = $(G1125)/spares
 g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--lef $(G1125)/$(part)/$2/$(part).lef) \
   --second-clock cfg_clk:host)
@@ -232,6 +272,12 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 	  echo "FAIL the reach check passes the lane without cluster 0"; exit 1; fi
 	@grep '^FAIL' $(G1125_SPARES_OUT)/lane_without_0.txt | head -2
 	@echo "PASS the reach check fails on the lane without cluster 0"
+	python3 scripts/def_move_pin.py $(G1125)/lane/final.def spare_0_0 CLK --to-driver-of u_ffe.u_line_gate.u_icg GCLK \
+	  > $(G1125_SPARES_OUT)/lane_gated_spare.def
+	@if python3 scripts/spare_reach.py lane $(G1125_SPARES_OUT)/lane_gated_spare.def > $(G1125_SPARES_OUT)/lane_gated_spare.txt; then \
+	  echo "FAIL the reach check passes a spare flop behind a clock gate"; exit 1; fi
+	@grep '^FAIL.*clock gate' $(G1125_SPARES_OUT)/lane_gated_spare.txt | head -2
+	@echo "PASS the reach check fails on a spare flop behind a clock gate"
 
 # NEGATIVE RAIL
 # A mutant of the negative saturation constant, in the shared LMS update

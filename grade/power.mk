@@ -12,7 +12,7 @@ STAGE        ?= 5_1_grt
 POWER_RESULTS ?= $(G1125)/$(POWER_LEVEL)/orfs/results/asap7/$(POWER_LEVEL)/base
 ACTIVITY     ?= $(BUILD)/signoff/$(POWER_LEVEL)-1125/activity/activity.tcl
 GATE_SHARE   ?= $(G1125_GATE_SHARE)/$(POWER_LEVEL).txt
-POWER_OUT    ?= $(G1125)/power_estimate/$(POWER_LEVEL)-$(STAGE)
+ESTIMATE_OUT    ?= $(G1125)/power_estimate/$(POWER_LEVEL)-$(STAGE)
 PARASITICS   ?= auto
 
 # The specification's power of each macro, which sign-off adds to its own
@@ -34,7 +34,7 @@ endef
 
 .PHONY: 1125-gate-share 1125-power-estimate 1125-power-calibration
 1125-power-estimate: $(filter $(G1125_GATE_SHARE)/%,$(GATE_SHARE))
-	$(call power_estimate,$(POWER_LEVEL),$(STAGE),$(POWER_RESULTS),$(ACTIVITY),$(GATE_SHARE),$(POWER_OUT))
+	$(call power_estimate,$(POWER_LEVEL),$(STAGE),$(POWER_RESULTS),$(ACTIVITY),$(GATE_SHARE),$(ESTIMATE_OUT))
 
 # CLOCK GATE OPEN SHARES
 # The workload's bench run on the grade's RTL, with a counter bound into

@@ -5,7 +5,7 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-from check_floorplan import PLATFORM, TARGETS, box_of, clock_of, read_def, read_lef, trace_chain
+from check_floorplan import PLATFORM, TARGETS, box_of, clock_of, driver_of, read_def, read_lef, trace_chain
 
 REACH_UM = 20.0
 SPARE = re.compile(r"spare_(tie_)?(\d+)_(\d+)")
@@ -55,6 +55,26 @@ class Cluster:
 
     def flops(self):
         return [cell for cell in self.cells if cell.master.startswith("SDF")]
+
+
+def clock_gate_of(design, masters, flop):
+    """The first clock gate on the way from a flop's clock pin to its clock port, if any."""
+    net = design.net_of.get((flop, "CLK"))
+    for _ in range(64):
+        kind, name = driver_of(design, masters, net)
+        if kind != "cell":
+            return None
+        master = design.components[name].master
+        if master.startswith("ICG"):
+            return name
+        inputs = masters[master].inputs
+        if "CLK" in inputs:
+            net = design.net_of.get((name, "CLK"))
+        elif len(inputs) == 1:
+            net = design.net_of.get((name, inputs[0]))
+        else:
+            return None
+    return None
 
 
 def manhattan(a, b):
@@ -177,6 +197,9 @@ def main():
         for flop in cluster.flops():
             clock = clock_of(design, masters, flop.name)
             clock_of_flop[flop.name] = clock
+            gate = clock_gate_of(design, masters, flop.name)
+            if gate is not None:
+                failures.append(f"{flop.name} is clocked through the clock gate {gate}")
             chain = chain_of.get(flop.name)
             if chain is None:
                 failures.append(f"{flop.name} is on no chain")

@@ -27,10 +27,12 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # (flow/scan_enable_tree.tcl).
 # The crosstalk partition's global route left edges over their adjusted
 # capacity in the middle of the array, seven of them with the spare cells
-# in. It is placed at 0.54 instead of 0.58, and its through-route layers
-# keep 15% of their tracks as at the top (flow/partition_route_reserve.tcl),
-# which leaves none (0.56 alone left three edges, 0.54 two, and 0.54 with
-# 20% one). At the top, hold repair at global route padded the scan
+# in. Its through-route layers keep 15% of their tracks as at the top
+# (flow/partition_route_reserve.tcl), and it is placed at 0.52 instead of
+# 0.58, which leaves none (0.56 alone left three edges, 0.54 two, and 0.54
+# with 20% one; release 1.2 held at 0.54 with the reserve, and release 1.3's
+# clock gates and their counters left three edges one track over at 0.54
+# beside the register bank in the middle of the array). At the top, hold repair at global route padded the scan
 # outputs with up to three buffers (120 ps at the slow corner) that the
 # routed top, with 70 ps of hold to spare, does not need: they come out
 # before detailed routing. The repair on the routed wires
@@ -53,7 +55,7 @@ G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl
                            PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4
 G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
-                           PLACE_DENSITY=0.54 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
+                           PLACE_DENSITY=0.52 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
                            $(G1125_SPARES) SPARE_GRID=8x4
 G1125_crosstalk_FILES    = flow/port_placement.tcl flow/partition_route_reserve.tcl $(G1125_SPARE_FILES)
 G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lane3:-17 \

@@ -5,7 +5,15 @@
 set stage $::env(STAGE)
 set database $::env(RESULTS)/$stage.odb
 
-foreach library [concat $::env(TYPICAL_CELL_LIBS) $::env(EXTRA_LIBS)] {
+# Leakage at another corner comes from the same script with POWER_CORNER set.
+set corner [expr {[info exists ::env(POWER_CORNER)] && $::env(POWER_CORNER) != "" ? $::env(POWER_CORNER) : "typical"}]
+switch $corner {
+  typical { set libraries $::env(TYPICAL_CELL_LIBS) }
+  fast    { set libraries $::env(FAST_CELL_LIBS) }
+  slow    { set libraries $::env(CELL_LIBS) }
+  default { error "POWER_CORNER must be typical, fast or slow, not $corner" }
+}
+foreach library [concat $libraries $::env(EXTRA_LIBS)] {
   read_liberty $library
 }
 read_db $database

@@ -14,6 +14,7 @@ ACTIVITY     ?= $(BUILD)/signoff/$(POWER_LEVEL)-1125/activity/activity.tcl
 GATE_SHARE   ?= $(G1125_GATE_SHARE)/$(POWER_LEVEL).txt
 ESTIMATE_OUT    ?= $(G1125)/power_estimate/$(POWER_LEVEL)-$(STAGE)
 PARASITICS   ?= auto
+POWER_CORNER ?= typical
 
 # The specification's power of each macro, which sign-off adds to its own
 # Liberty power, read from the level's limits (CELL:MW)
@@ -28,7 +29,7 @@ define power_estimate
 	rm -rf $6 && mkdir -p $6
 	$(call layout_script,$1,flow/power_estimate.tcl,estimate.log,STAGE=$2 RESULTS=$(abspath $3) \
 	  SDC_FILE=$(abspath constraints/1125/$1.func.sdc) ACTIVITY=$(abspath $4) GATE_SHARE=$(abspath $5) \
-	  MACRO_MW=$(call power_macro_mw,$1) PARASITICS=$(PARASITICS),$6)
+	  MACRO_MW=$(call power_macro_mw,$1) PARASITICS=$(PARASITICS) POWER_CORNER=$(POWER_CORNER),$6)
 	@grep -E '^(ANNOTATED|CLOCK_GATES|TOTAL_MW)' $6/power_estimate.txt
 endef
 

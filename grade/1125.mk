@@ -227,6 +227,7 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
 	$(MAKE) --no-print-directory 1125-spares
 	$(MAKE) --no-print-directory 1125-gate-enable-timing
+	$(MAKE) --no-print-directory 1125-held-values
 
 # CLOCK GATE ENABLES
 # Every clock gate's enable at the slow corner on the routed partition,
@@ -291,6 +292,17 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 	  --edit rtl/common/lms_update.sv "20'h80000 :" "20'h80001 :" -j $(THREADS)
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test overflow_rails --work $(G1125)/checks/rail/echo \
 	  --edit rtl/lane/lane_echo_update.sv "20'h80000 :" "20'h80001 :" -j $(THREADS)
+
+# HELD VALUES
+# A delay line whose gate closes one edge early must fail the RTL's own
+# held-value assertion in the workload's run.
+.PHONY: 1125-held-values
+1125-held-values: $(G1125_TREE)/applied
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held \
+	  --edit rtl/common/line_hold.sv "RUN_WIDTH'(DEPTH - 2)" "RUN_WIDTH'(DEPTH - 3)" -j $(THREADS)
+	@grep -m1 'Assertion failed.*held while' $(G1125)/checks/held/mutant/run.log \
+	  || { echo "FAIL the early gate does not fail a held-value assertion"; exit 1; }
+	@echo "PASS a line gate that closes one edge early fails the held-value assertion"
 
 # SIGN-OFF
 # The released routed DEFs hold the grade's outline and pins, so they are

@@ -208,8 +208,9 @@ to a cache folder.
 | `make handoff-1125`, `make pictures-1125`, `make release-1125` | the grade's views and spare-cell lists in `build/handoff/1125`, its routed pictures in `runs/`, and `signoff run --release` at each of its levels |
 | `make 1125-cases-patch` | writes the grade's new cases from the model into `grade/1125-cases.patch`, which may only add case folders |
 | `make 1125-power-breakdown`, `make 1125-power-breakdown-test` | each grade level's power by unit, threshold class and clock gate, and the logic power, from the sign-off runs in `POWER_SIGNOFF` (default `build/signoff`) into `POWER_OUT` (default `build/1125/power`); the test runs it on a small written run and on broken copies of it, which must fail |
-| `make 1125-spares`, `make 1125-negative-rail` | the spares' reach, counts and lists at every level (with a lane missing a cluster, which must fail), and the negative-rail constant mutants, both part of `make 1125-checks` |
-| `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of release 1.2's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
+| `make 1125-global-route`, `make 1125-power-estimate LEVEL=NAME STAGE=5_1_grt`, `make 1125-gate-share` | the grade's partitions to global route, a partition's power at TT on the workload from a database before detailed routing (activity by pin name from an earlier sign-off run, `POWER_CORNER=fast` for leakage at FF), and the clock gates' open shares from the workload's bench run |
+| `make 1125-spares`, `make 1125-negative-rail`, `make 1125-gate-enable-timing` | the spares' reach, counts and lists at every level (with a lane missing a cluster and a spare flop moved behind a clock gate, which must fail), the negative-rail constant mutants, and every clock gate's enable slack at SS, all part of `make 1125-checks` |
+| `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of release 1.3's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`, and `cts-`, `route-`, `gds-`, `views-` for a partition) |
 | `make loop-timing`, `make cell-breakdown`, `make pictures` | the DFE loop's slack, the cells by unit, the routed pictures |

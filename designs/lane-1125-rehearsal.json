@@ -37,8 +37,8 @@
       "+test=echo_host +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
       "+test=valid_gaps +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
       "+test=skew +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
-      "+test=overflow +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
-      "+test=tap_enable +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
+      "+test=overflow_rails +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
+      "+test=enable_timing +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
       "+test=axi +revision=final +cases=build/metal/rehearsal/tree/tests/cases",
       "+test=frozen_status +revision=final +cases=build/metal/rehearsal/tree/tests/cases"
     ],

@@ -436,7 +436,7 @@ instance, cell, location, orientation, cluster, chain).
 Metal-only changes
 ------------------
 
-A fix found after the base layers are made is built on release 1.2's routed
+A fix found after the base layers are made is built on release 1.3's routed
 lane from its spare cells alone. No cell is added, removed, moved or resized,
 fill included, so the masks of the front end (diffusion, poly, M1 pins and
 rails, and the cells' own contacts) stay as they are. A fix changes only the
@@ -454,7 +454,7 @@ Each change is named (``NAME`` below) and keeps four files:
   tree, whose bench runs include the change's own run;
 - ``signoff/lane-1125-NAME.toml``, the grade's limits with a ``[frozen]``
   table that keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``
-  against release 1.2's routed lane.
+  against release 1.3's routed lane (``build/1125/lane/final.def``).
 
 The steps are:
 
@@ -475,6 +475,12 @@ The steps are:
    gives the cells added, removed, moved and resized, which must all be zero,
    and the nets rerouted.
 
+A change file holds nets of one routed database. The spare cells keep their
+names and places from one layout of the lane to the next, but gate and net
+names do not, so a change file is derived again by the steps above whenever
+the base moves. Run 19's change file, checked against release 1.3's lane,
+fails four of its six expectations on existing nets.
+
 A spare flop that a fix uses keeps its own name (``spare_<cluster>_<n>``).
 The sign-off equivalence checks match it to the RTL's new register by its
 function, so no renaming is needed, and it stays on its scan chain. Its only
@@ -482,12 +488,17 @@ output is inverted (``QN``), which also feeds the next flop's scan input.
 Spare cells and their tie nets carry ``dont_touch``, which the change lifts
 only while it reconnects them.
 
-The rehearsal (``METAL_CHANGE=rehearsal``, run 19) is the worked example.
-It adds STATUS bit 4 on one spare flop and eight spare gates of cluster 10,
-reconnects 28 pins and routes 18 nets again, and is not part of any release.
+The rehearsal (``METAL_CHANGE=rehearsal``) is the worked example. It adds
+STATUS bit 4 on one spare flop and nine spare gates of cluster 10. On
+release 1.3's lane it reconnects 30 pins and routes 19 nets again (run 28),
+and on release 1.2's it took eight gates, 28 pins and 18 nets (run 19). It
+is not part of any release.
 
 The router may move a few wires of nets next to the changed ones. Those
 wires are on the same layers, and the frozen check's rerouted count includes
-them. If detailed routing stops with DRT-1231 on a net that the change did
-not touch, a ``reroute NET`` line in the change file routes that net again
-too.
+them. Every net that a change reads is also routed again whole, so a long
+net can come to run beside other paths. In run 28 a nine-pin net across the
+FFE cost the FFE accumulator 1.7 ps, and a two-pin net with the same
+function cost nothing, so a change should read short nets. If detailed
+routing stops with DRT-1231 on a net that the change did not touch, a
+``reroute NET`` line in the change file routes that net again too.

@@ -1,5 +1,5 @@
 # METAL-ONLY CHANGES
-# A change to release 1.2's routed lane that re-purposes its spare cells and
+# A change to release 1.3's routed lane that re-purposes its spare cells and
 # changes metal only. Its RTL comes as eco/NAME.patch on a copy of the
 # grade's tree, and its connections as eco/NAME.change, one spare pin and the
 # net that it joins a line, found from the changed registers' cones in the

@@ -3,7 +3,7 @@ name = "lane-1125-rehearsal"
 design = "designs/lane-1125-rehearsal.json"
 
 # METAL-ONLY CHANGE
-# The lane of release 1.2 with STATUS bit 4 (eco/rehearsal.patch) made on its
+# The lane of release 1.3 with STATUS bit 4 (eco/rehearsal.patch) made on its
 # spare cells by make metal METAL_CHANGE=rehearsal. The netlist is the
 # resynthesized changed RTL, against which the routed change is proved.
 
@@ -15,7 +15,7 @@ gds = "build/metal/rehearsal/lane/final.gds"
 [frozen]
 start = "build/1125/lane/final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "a metal-only change keeps every cell of release 1.2's lane where it stands, fill included, and its outline and pins"
+reason = "a metal-only change keeps every cell of release 1.3's lane where it stands, fill included, and its outline and pins"
 
 # OWN TARGETS
 # About 21,000 placed cells, as in the final revision

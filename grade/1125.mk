@@ -27,7 +27,12 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # (flow/scan_enable_tree.tcl), and so does the crosstalk partition since
 # release 1.3, whose clock gates' test enables made its scan enable tree
 # wider: sign-off read 15 buffer inputs of the tree at up to 335 ps at the
-# slow corner, over the 320 ps limit (run 26).
+# slow corner, over the 320 ps limit (run 26). Release 1.3's crosstalk
+# partition also came out with 35.5% SLVT cells (limit 35%), most of them in
+# the filters, so before detailed routing its SLVT cells with more than
+# 80 ps of setup slack move to LVT one at a time, each kept only if its
+# output keeps 40 ps, with the port paths' cells held
+# (flow/partition_recover.tcl, which runs the scan enable repair first).
 # The crosstalk partition's global route left edges over their adjusted
 # capacity in the middle of the array, seven of them with the spare cells
 # in. Its through-route layers keep 15% of their tracks as at the top
@@ -59,9 +64,9 @@ G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl
 G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
                            PLACE_DENSITY=0.52 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
-                           PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_enable_tree.tcl $(G1125_SPARES) SPARE_GRID=8x4
-G1125_crosstalk_FILES    = flow/port_placement.tcl flow/partition_route_reserve.tcl flow/scan_enable_tree.tcl \
-                           $(G1125_SPARE_FILES)
+                           PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/partition_recover.tcl $(G1125_SPARES) SPARE_GRID=8x4
+G1125_crosstalk_FILES    = flow/port_placement.tcl flow/partition_route_reserve.tcl flow/partition_recover.tcl \
+                           flow/scan_enable_tree.tcl $(G1125_SPARE_FILES)
 G1125_chautauqua_LAYOUT  = CLOCK_TAP_LEAD=stream0:80,stream1:80,stream2:40,u_lane3:-17 \
                            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/scan_out_hold.tcl \
                            POST_DETAIL_ROUTE_TCL=$(CURDIR)/tools/routed_repair_1125.tcl ROUTED_SETUP_MARGIN=45 \

@@ -151,8 +151,8 @@ run 19's checks and gate simulation. They took 4, 9 and 5 minutes:
   (``build/so-rehearsal-layout``)
 - ``design,bench,gatesim`` (``build/so-rehearsal-function``)
 
-Every check passed but ``gatesim`` (below), and ``antenna`` has nothing to
-judge on this kit:
+Every check passed but ``gatesim`` (below, passed on a rerun), and
+``antenna`` has nothing to judge on this kit:
 
 .. code-block:: text
 
@@ -165,6 +165,9 @@ judge on this kit:
    PASS  slack        36 of 36 items passed
    PASS  bench        15 of 15 items passed
    FAIL  gatesim      0 of 24 items passed
+   (rerun after the assertion fix, build/so-reh-gs)
+   PASS  bench        15 of 15 items passed
+   PASS  gatesim      24 of 24 items passed
 
 .. list-table::
    :header-rows: 1
@@ -249,20 +252,22 @@ only in the time stamps of its library and structure records.
 Gate simulation
 ---------------
 
-Run 19 did not run ``gatesim``. Here it fails every run on both netlists
-from the three random starts, at 1,000 ps (the first clock edge), on an
-assertion of the grade's power patch in the crosstalk partition's RTL,
-which the bench simulates around the lane:
+Run 19 did not run ``gatesim``. In the first run here it failed every run
+on both netlists from the three random starts, at 1,000 ps (the first clock
+edge), on an assertion of the grade's power patch in the crosstalk
+partition's RTL, which the bench simulates around the lane:
 
 .. code-block:: text
 
    [1000] %Error: crosstalk_filter.sv:203: Assertion failed in chautauqua_tb.dut.u_crosstalk.g_victim[0].g_aggressor[2].g_filter.u_filter: crosstalk filter sum held while its next value differs
 
-From all ones every run prints BENCH PASS on the synthesized and on the
-routed netlist, ``frozen_status`` included. ``lane-1125`` on release 1.3's
-lane without the change fails in the same way (0 of 24 items), so the
-failure is release 1.3's and not the change's. The assertion is checked
-from the first edge, before reset has acted on a random start state.
+From all ones every run printed BENCH PASS. ``lane-1125`` on release 1.3's
+lane without the change failed in the same way, so the failure was release
+1.3's and not the change's: the held-value checks ran from the first edge,
+before reset had acted on a random start state. Once they waited for a reset
+(commit c1388cb, netlists unchanged), ``signoff run
+signoff/lane-1125-rehearsal.toml --only bench,gatesim`` passed on the same
+change (``build/so-reh-gs``, 15 of 15 and 24 of 24 items).
 
 Not checked
 -----------
@@ -270,8 +275,6 @@ Not checked
 - ``coverage`` and ``mutants`` did not run, as in run 19, and the run is
   not a release run. The specification, interface and model do not describe
   STATUS bit 4, because the change is not released.
-- ``gatesim`` fails from random starts on release 1.3's RTL (above); it
-  passes only from all ones.
 - The DRC deck ran on 36 of the die's 64 windows, and its stock markers were
   not compared with those of the unchanged lane. The one
   ``GATE.ACTIVE.S.4`` marker, which run 19 did not have, lies on the front

@@ -263,12 +263,14 @@ Layout differences
 Power of release 1.3
 --------------------
 
-Release 1.3 is to lower the speed grade's logic power at TT on
-``echo_workload`` to at most 90% of release 1.2's. Logic power is the
-``chautauqua-1125`` run's power less the four SRAM instances' counted power
-(see "Layers and power"). The figures below come from the clean build's
-sign-off runs through ``scripts/power_breakdown.py`` and are TBD until that
-build.
+Logic power is the ``chautauqua-1125`` run's power less the four SRAM
+instances' counted power (see "Layers and power"), with the partitions
+counted by their own runs. Release 1.3 stops the clock of the FFE's sample
+line and tree stages, the DFE's Y delay, the echo symbol line and the
+crosstalk partition's delay lines, products and sums in every cycle in which
+they would load their own value, so the ports see release 1.2's function in
+every cycle. The figures are at TT on ``echo_workload`` from the clean
+build's sign-off runs through ``scripts/power_breakdown.py`` (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -277,25 +279,20 @@ build.
      - Power at TT (mW)
      - Internal, switching, leakage (mW)
      - Clock, sequential, combinational, macro (mW)
-     - Logic power (mW)
    * - ``lane-1125``
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 14.339
+     - 9.799, 2.225, 0.195
+     - 1.170, 2.305, 2.549, 8.315
    * - ``crosstalk-1125``
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 10.203
+     - 5.854, 4.187, 0.162
+     - 1.585, 2.799, 5.818, 0
    * - ``chautauqua-1125``, whole block
-     - TBD
-     - TBD
-     - TBD
-     - TBD
+     - 69.387
+     - 1.199, 0.613, 0.017 (top's own cells)
+     - 0.857, 0.602, 0.370, 67.558 (the partitions' own runs)
 
-Release 1.2's logic power, from its own build by the same script, is TBD.
-Release 1.3's is TBD, a ratio of TBD.
+Logic power is 36.13 mW against release 1.2's 44.75 mW (run 24), 80.7%.
 
 .. list-table::
    :header-rows: 1
@@ -303,66 +300,65 @@ Release 1.3's is TBD, a ratio of TBD.
    * - Unit
      - ``lane-1125`` (mW)
      - ``crosstalk-1125`` (mW)
-     - ``chautauqua-1125``, own logic (mW)
-   * - FFE
-     - TBD
-     - TBD
-     - TBD
-   * - DFE and slicer
-     - TBD
-     - TBD
-     - TBD
-   * - LMS updaters
-     - TBD
-     - TBD
-     - TBD
-   * - Echo canceller
-     - TBD
-     - TBD
-     - TBD
-   * - Deskew FIFO logic
-     - TBD
-     - TBD
-     - TBD
    * - SRAM, as counted
-     - TBD
-     - TBD
-     - TBD
-   * - Crosstalk filters
-     - TBD
-     - TBD
-     - TBD
-   * - Delay lines
-     - TBD
-     - TBD
-     - TBD
+     - 8.315
+     - -
+   * - FFE
+     - 0.894
+     - -
+   * - DFE and slicer
+     - 1.012
+     - -
+   * - LMS updaters
+     - 1.392
+     - -
+   * - Echo canceller
+     - 0.555
+     - -
+   * - Deskew FIFO logic
+     - 0.222
+     - -
+   * - Monitor
+     - 0.122
+     - -
+   * - Filters
+     - -
+     - 3.158
    * - Update path
-     - TBD
-     - TBD
-     - TBD
+     - -
+     - 3.283
+   * - Delay lines
+     - -
+     - 1.272
    * - Register bank
-     - TBD
-     - TBD
-     - TBD
+     - 0.098
+     - 0.076
    * - Clock tree buffers
-     - TBD
-     - TBD
-     - TBD
+     - 1.151
+     - 1.508
    * - Clock gates
-     - TBD
-     - TBD
-     - TBD
+     - 0.020
+     - 0.079
+   * - Repair and hold buffers
+     - 0.437
+     - 0.735
    * - Spares
-     - TBD
-     - TBD
-     - TBD
-   * - Partition copies, own-run power
-     - TBD
-     - TBD
-     - TBD
+     - 0.044
+     - 0.088
+   * - Ports, reset and glue
+     - 0.076
+     - 0.003
 
-Leakage by threshold class at the typical and fast corners, and each clock
-gate's open share on the workload: TBD.
+The top's own cells take 1.828 mW: clock tree 0.853, repair and hold
+buffers 0.346, deskew streams 0.210, register bus and AXI 0.140,
+alignment 0.117, spares 0.087, framer 0.068 mW and the rest. Leakage by
+threshold class and each clock gate's open share are in the script's output
+(``build/1125/power``) and in run 26; the new gates are open 31.5 to 33.6%
+of the workload's cycles, about the share in which valid words arrive.
+
+The cut comes from the part of the workload run in which no valid word
+arrives. A block that receives words without pause draws release 1.2's
+logic power plus about 0.16 mW for the gates' counters and enables.
 
 Spare cells
 -----------

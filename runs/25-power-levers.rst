@@ -74,7 +74,7 @@ release 1.2's side, and the gate and its own tree's buffers for release
 on the free-running clock (0.10 mW for four lanes, 0.06 mW in the crosstalk
 partition); the new gates' own cells are counted in their levers' rows. The
 rest of each level, 0.52 mW saved in the lanes (their root trees and repair
-buffers) and 0.27 mW spent in the crosstalk partition, is outside the
+buffers) and 0.20 mW spent in the crosstalk partition, is outside the
 table:
 
 .. code-block:: text
@@ -94,11 +94,11 @@ table:
    python3 scripts/power_levers.py crosstalk <run 22>/crosstalk-1125 <run 26>/crosstalk-1125
    Crosstalk delay lines              4   1184      49     1.705
    Crosstalk products                12    960      65     1.348
-   Crosstalk filter sums             12    252      16     0.356
+   Crosstalk filter sums             12    252      16     0.357
    overhead (counters, enables)            120            -0.064
-   levers together                                         3.345
-   rest of the level                                      -0.269
-   level's instances: 13.352 mW before, 10.275 mW after, 3.077 mW saved (1 copies)
+   levers together                                         3.346
+   rest of the level                                      -0.197
+   level's instances: 13.352 mW before, 10.203 mW after, 3.149 mW saved (1 copies)
 
 Every lever came in under its estimate, by 6 to 25%. The estimate took a
 closed gate to save 95% of a flip-flop's power in 68% of the cycles, but a
@@ -146,7 +146,11 @@ detail. Release 1.2's estimate at global route reads 0.7% (lane) and 2.0%
      - -
      - 10.28
      - electrical passes; slack +3.5 ps setup, +3.2 ps hold; port window
-       13.0 ps
+       13.0 ps; 35.5% SLVT cells, over the 35% limit
+   * - The same with threshold recovery before detailed routing (run 26)
+     - 14.34
+     - 10.20
+     - SLVT 29.3%; slack +1.4 ps setup, +3.1 ps hold; port window 12.7 ps
 
 Flat timing was read after each step: +17.8 ps setup and +12.6 ps hold
 with the crosstalk at 0.54, and +23.7 ps and +12.6 ps at 0.52 (release

@@ -270,6 +270,42 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - as run 22
      - as run 22
      - as run 22
+   * - 25
+     - lane-1125, crosstalk-1125 with release 1.3's clock gates
+     - levers estimated, judged at global route, measured on routed partitions
+     - lane +0.1; crosstalk +4.4 to +5.4
+     - 0
+     - lane +7.3; crosstalk +2.0 to +4.1
+     - lane 0; crosstalk 3 at 0.54, 0 at 0.52
+     - 0 router
+     - 3,117 (lane, with SRAM and spares), 6,103 (crosstalk)
+   * - 26
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - whole sign-off from one clean checkout, flat timing, release runs, release 1.3
+     - +0.1, +1.4, +53.8 (own), +23.7 (flat)
+     - 0
+     - +7.3, +3.1, +13.2 (own), +12.6 (flat)
+     - 0, 0, 0
+     - 0 router; drc passes
+     - 3,117 (lane, with SRAM and spares), 6,102 (crosstalk), 843 (top, own logic)
+   * - 27
+     - lane, crosstalk, chautauqua, lane-final, chautauqua-final
+     - release 1.0 from one clean checkout after release 1.3
+     - as run 13
+     - 0
+     - as run 13
+     - as run 13
+     - as run 13
+     - as run 13
+   * - 28
+     - lane-1125-rehearsal
+     - metal-only change on release 1.3's routed lane, --only sign-off runs (not released)
+     - +0.1
+     - 0
+     - +7.3
+     - not reported (incremental)
+     - 0 router; drc passes
+     - 3,117 (lane with SRAM and spares, unchanged)
 
 Records:
 
@@ -318,3 +354,12 @@ Records:
 - ``24-power-breakdown-1.2.rst``: release 1.2's power by unit, threshold
   class and clock gate, its logic power (44.75 mW) and the levers for
   release 1.3.
+- ``25-power-levers.rst``: release 1.3's levers, each with its estimate
+  before it was built and its measured share, the attempts judged at global
+  route, and what limits the next cut.
+- ``26-release-1.3.rst``: release 1.3 from one clean ``make signoff-1125``,
+  its breakdown beside release 1.2's, and its release runs.
+- ``27-release-1.0-after-1.3.rst``: release 1.0 of both revisions from a
+  clean ``make signoff`` after release 1.3, identical to run 13.
+- ``28-metal-rehearsal-1.3.rst``: the metal-only rehearsal made again on
+  release 1.3's lane, its change file derived anew, and its sign-off.

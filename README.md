@@ -11,8 +11,9 @@ hierarchically in ASAP7 at 1.0625 GHz: four instances of the `lane`
 partition, one `crosstalk` partition and the `chautauqua` top. A speed
 grade of the final revision runs at 1.125 GHz for a 2.25 GS/s ADC, in the
 same outline, pins and layers (release 1.1), and carries spare cells for
-metal-only fixes in release 1.2. Release 1.3 is to cut the grade's logic
-power on the sustained workload by a tenth.
+metal-only fixes in release 1.2. Release 1.3 cuts the grade's logic power
+on the workload to 81% of release 1.2's with clock gates on its delay lines
+and pipeline stages.
 
 ![Routed top, run 09](doc/chautauqua.png)
 
@@ -56,24 +57,22 @@ the new lane.
   of its own commit, because the grade's configurations now build release
   1.3. Their figures, status and open items are in
   [doc/release_history.rst](doc/release_history.rst).
-- **Release 1.3 is in progress** (commit TBD). It is the speed grade with its
-  logic power at TT on `echo_workload` cut to at most 90% of release 1.2's,
-  every target of release 1.2 held at every level and flat, the spares kept
-  and the function at the ports unchanged cycle for cycle. Its figures below
-  are TBD until its clean build. Open for now:
-  - the power breakdown of every grade level (`scripts/power_breakdown.py`)
-    and release 1.2's logic power from its own build
-  - the levers, each with its estimated share of the cut written down before
-    it is built and its measured share beside it after
-  - a `cfg_clk` spare flop within 20 um of the two `cfg_clk` registers near
-    (144, 81) in the top, if a row there can hold one
-  - one clean `make signoff-1125` with SIGNOFF PASS at every level and the
-    own checks passing, and a release run of each level
-  - the metal-only rehearsal made again on release 1.3's lane
-  - `make signoff` of release 1.0 after release 1.3, its routed DEFs
-    identical to run 13's
-  - release 1.3's views and spare lists (`make handoff-1125`) and its power
-    per level in doc/integration.rst
+- **Release 1.3 is closed. It is the build of commit b57c947.** One
+  clean `make signoff-1125 SIGNOFF_FLAGS=--record` built the grade's three
+  levels, ran the own checks and gave SIGNOFF PASS at `lane-1125`,
+  `crosstalk-1125` and `chautauqua-1125` (run 26). Logic power at TT on
+  `echo_workload` is 36.13 mW, 80.7% of release 1.2's 44.75 mW (runs 24,
+  26): clock gates stop the FFE's sample line and tree stages, the DFE's Y
+  delay, the echo symbol line and the crosstalk partition's delay lines,
+  products and sums in the cycles in which they would load their own value
+  (`grade/1125-power.patch`, run 25), so the ports behave as release 1.2's
+  in every cycle. Every target of release 1.2 holds at every level and flat.
+  The top has a `cfg_clk` spare flop 15 um from its `cfg_clk` reset
+  synchronizer. The metal-only procedure takes release 1.3's lane as its
+  base, and its rehearsal was made again there (run 28, not released).
+  `make signoff` after release 1.3 rebuilt release 1.0 of both revisions
+  with run 13's routed DEFs and SIGNOFF PASS at all five levels (run 27).
+  Later commits change records and documents only.
 
 Power at TT counts each SRAM as the sign-off command counts it: the locked
 figure of the limits (2.0 mW a macro, 2.12 mW in the speed grade) added to
@@ -110,32 +109,32 @@ the run records.
 
 | Target (specification) | Limit | Base revision | Final revision | Release 1.3, 1,125 MHz (run in brackets) | Run (release 1.0) |
 |---|---|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | TBD | 13 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | TBD | 13 |
-| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | TBD | 13 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | TBD | 13 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | TBD | 13 |
-| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | TBD | 13 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | TBD | 13 |
-| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | TBD | 12, 13 |
-| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | TBD | 13 |
-| Channels between partitions | <= 12 um | 10.8 um | the same | TBD | 13 |
-| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | TBD | 13 |
-| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | TBD | 13 |
-| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | TBD | 13 |
-| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | TBD | 13 |
-| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | TBD | 12, 13 |
-| Spare cells (release 1.2) | every cell within 20 um of a complete cluster | none | none | TBD | - |
-| Logic power at TT on `echo_workload` (release 1.3) | at most 90% of release 1.2's (the top's power less the four SRAMs' counted power) | - | - | TBD | - |
-| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | TBD | 13, 15 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | TBD | 12, 13, 15 |
-| Equivalence | final netlist equal to the RTL | proved at every level | proved | TBD | 13 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | TBD | 13 |
-| Reset | no control output unknown after reset | none at any level | none | TBD | 13 |
-| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | TBD | 13 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | TBD | 13 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | TBD | 13 |
-| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | TBD | 14 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | lane +0.1 ps (a budgeted port path), crosstalk +1.4 ps, top's own +53.8 ps; flat +23.7 ps (26) | 13 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | lane +7.3 ps, crosstalk +3.1 ps, top's own +13.2 ps; flat +12.6 ps (26) | 13 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | setup +2.28 ns or more (26) | 13 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | met at every level; narrowest window of setup and hold 10.8 ps (lane) and 12.7 ps (crosstalk), at least 10 ps; LMS accumulators +37.0 ps or more in the partitions' runs (26) | 13 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (26) | 13 |
+| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | +321.9 ps (26) | 13 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 3 cycles (26) | 13 |
+| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 55.1% at the floorplan (target 54% within 3 points); 62.9% placed (26) | 12, 13 |
+| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 51.8% at the floorplan (target 50% within 3 points) (26) | 13 |
+| Channels between partitions | <= 12 um | 10.8 um | the same | 10.82 um (26) | 13 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | the same (26) | 13 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | lane 28.6%, crosstalk 29.3%, top 11.9% (26) | 13 |
+| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | lane 0.69%, crosstalk 0.17%, top 0.36%; worst rail sum 1.03% (26) | 13 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 21,726, crosstalk 47,356, top 7,174 placed (26) | 13 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | no edge over its adjusted capacity at any level (26) | 12, 13 |
+| Spare cells (release 1.2) | every cell within 20 um of a complete cluster | none | none | every cell within 20 um; 304, 608, 660 spare cells; spare flops on free-running leaves; every `cfg_clk` register within 20 um of a `cfg_clk` spare flop (26) | - |
+| Logic power at TT on `echo_workload` (release 1.3) | at most 90% of release 1.2's (the top's power less the four SRAMs' counted power) | - | - | 36.13 mW, 80.7% of release 1.2's 44.75 mW (24, 26) | - |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lines 100%, branches 99.4%, 98.4%, 99.7% (26) | 13, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | lane 27/18, crosstalk 26/16, top 29/18 (26) | 12, 13, 15 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (26) | 13 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through in simulation (26) | 13 |
+| Reset | no control output unknown after reset | none at any level | none | none at any level (26) | 13 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's outline, pins and pin order at every level, 0 changes (26) | 13 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (26) | 13 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (26) | 13 |
+| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (26) | 14 |
 
 Open items, and what was noticed and left alone:
 
@@ -151,17 +150,40 @@ Open items, and what was noticed and left alone:
 - A DFE rail constant wrong in its lowest bit shows only in a DFE tap whose
   last update clipped, and `enable_timing` passes an enable that lets updates
   through for less than about 20 cycles after the write's response (run 20).
+- Release 1.3's cut comes from the 69% of the workload run in which no
+  valid ADC word arrives (the configuration before it); while words arrive
+  the new gates stay open and logic power is release 1.2's plus about
+  0.16 mW of counters and enables (runs 25, 26; review case P6).
+- The new gates clock later than the free-running port registers, so the
+  partitions' port windows narrowed to 10.8 ps (lane) and 12.7 ps
+  (crosstalk) from 19.7 and 19.9 ps, and the partitions' worst setup is
+  +0.1 and +1.4 ps on budgeted port paths. Flat timing grew to +23.7 ps
+  (run 26).
+- `crosstalk-1125` catches exactly 26 of 30 mutants. One survivor is a
+  constant of `line_hold` that only keeps a gate open longer, which no test
+  at the ports can see and the command's proof did not decide. The lane's
+  and the top's control survivors 102 (a coefficient or tap steadiness
+  term) show only with a constant non-zero input word while taps adapt,
+  which no released case drives (run 26).
+- The crosstalk partition needs its own threshold recovery before detailed
+  routing (`flow/partition_recover.tcl`): the flow's `RECOVER_POWER` stops on
+  a power report that wants one corner, and the layout tool's
+  `repair_timing -recover_power` took its swaps back (run 25).
+- The power estimate at global route matched only 57% of the resynthesized
+  lane's pins to the earlier run's activity, so it understated the lane's
+  cut (run 25).
 - In the grade's top the west margin's cells are served by gate-only spare
-  groups, and two `cfg_clk` registers near (144, 81) lie about 85 um from the
-  nearest `cfg_clk` spare flop (run 21).
-- The metal-only rehearsal is not released. Coverage, mutants and gate
-  simulation were not run on it (run 19).
+  groups. The `cfg_clk` spare flop beside the reset synchronizer is added
+  after placement, not at the floorplan like the other spares (run 26).
+- The metal-only rehearsal is not released. Coverage and mutants were not
+  run on it (runs 19, 28).
 - The picture rule's outlines draw nothing, so the spare pictures
   (`runs/*-1125-spares.png`) leave every other cell and wire out instead.
-- Speed grade: flat timing keeps +10.9 ps at `u_lane3`'s FFE accumulator,
-  which keeps +61.7 ps or more in the lane's own run (review case G1). One
-  more LMS stage is the fix held in reserve; no run called for it (runs 17,
-  22).
+- Speed grade: flat timing kept +10.9 ps at `u_lane3`'s FFE accumulator in
+  release 1.2, which kept +61.7 ps in the lane's own run (review case G1);
+  in release 1.3 the lane's own run keeps +37.0 ps there and flat timing
+  +23.7 ps at its worst. One more LMS stage is the fix held in reserve; no
+  run called for it (runs 17, 22, 26).
 - The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
   budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
   path with run 10's final lane; with the 12-tap lane it is the worst flat

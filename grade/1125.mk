@@ -439,6 +439,7 @@ endef
 	$(call g1125_power_bad,activity,sed -i '3s/{.*}/{fast}/' lane-1125/activity/activity.tcl,activity.tcl line 3 is not read)
 	$(call g1125_power_bad,own-run,sed -i 's/each lane counts with the [0-9.]*/each lane counts with the 9.99/' chautauqua-1125/report.json,own run reads)
 	$(call g1125_power_bad,no-netlist,rm lane-1125/layout/final.v,final.v is missing)
+	$(call g1125_power_bad,window,sed -i 's/+so_from_ns=[0-9.]* //' crosstalk-1125/activity/run.log.cmd,has the activity window .* not the top)
 	@echo "PASS the power breakdown passes the written run and fails each broken copy"
 
 include grade/power.mk

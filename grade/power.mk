@@ -92,3 +92,64 @@ endef
 	  cp $(CALIBRATION_BUILD)/signoff/$(level)-1125/activity/activity.tcl $(CALIBRATION_BUILD)/signoff/$(level)-1125/report.json \
 	    $(CALIBRATION_BUILD)/signoff/$(level)-1125/power/instances.tsv $(CALIBRATION)/$(level)/signoff/ &&) true
 	$(foreach level,$(PARTITIONS),$(foreach stage,$(CALIBRATION_STAGES),$(call power_calibration,$(level),$(stage))))
+
+# TRAFFIC WINDOW
+# The span of the workload in which every lane's ADC valid is high, read from
+# the top's bench run at the power run's plusargs and period, with the four
+# valids' AND printed at each change (scripts/traffic_span.sv). The window
+# set as [power] from_ns and to_ns in each grade configuration is checked
+# against it, and each level's sign-off run is checked for a valid duty of at
+# least 0.99 inside it, on the ports that carry the valids at that level.
+G1125_TRAFFIC = $(G1125)/traffic_window
+TRAFFIC_CONFIGS = lane-1125 crosstalk-1125 $(TOP)-1125
+TRAFFIC_SIGNOFF ?= $(BUILD)/signoff
+TRAFFIC_MIN_DUTY = 0.99
+
+$(G1125_TRAFFIC)/run.log: $(G1125_TREE)/applied scripts/traffic_span.sv $(GATE_SHARE_DESIGN)
+	rm -rf $(G1125_TRAFFIC) && mkdir -p $(G1125_TRAFFIC)
+	cd $(G1125_TREE) && $(call verilate,chautauqua_tb,$(abspath $(G1125_TRAFFIC))/obj,$(GATE_SHARE_SOURCES) \
+	  $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CURDIR)/scripts/traffic_span.sv) \
+	  > $(abspath $(G1125_TRAFFIC))/build.log 2>&1 || { tail -20 $(abspath $(G1125_TRAFFIC))/build.log; exit 1; }
+	$(G1125_TRAFFIC)/obj/bench $(bench_run_options) $(GATE_SHARE_PLUSARGS) +period_ns=$(GATE_SHARE_PERIOD) \
+	  > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	mv $@.new $@
+
+.PHONY: 1125-traffic-span 1125-traffic-window 1125-traffic-window-test
+1125-traffic-span: $(G1125_TRAFFIC)/run.log
+	python3 scripts/traffic_window.py span $< --period $(GATE_SHARE_PERIOD) \
+	  $(foreach config,$(TRAFFIC_CONFIGS),--config signoff/$(config).toml)
+
+# The valid duty inside the window, from each level's sign-off activity
+1125-traffic-window:
+	python3 scripts/traffic_window.py duty --min $(TRAFFIC_MIN_DUTY) \
+	  $(foreach config,$(TRAFFIC_CONFIGS),--run $(TRAFFIC_SIGNOFF)/$(config))
+
+# The window check on a small written run of each level (the power
+# breakdown's test case) passes, and fails on a copy whose lane run counts
+# from zero, as the whole workload run does, and on a configuration whose
+# window is not the bench run's span.
+G1125_TRAFFIC_TEST = $(G1125)/traffic-window-test
+1125-traffic-window-test:
+	rm -rf $(G1125_TRAFFIC_TEST)
+	python3 scripts/power_breakdown_case.py $(G1125_TRAFFIC_TEST)/good
+	python3 scripts/traffic_window.py duty --min $(TRAFFIC_MIN_DUTY) \
+	  $(foreach config,$(TRAFFIC_CONFIGS),--run $(G1125_TRAFFIC_TEST)/good/$(config))
+	cp -r $(G1125_TRAFFIC_TEST)/good $(G1125_TRAFFIC_TEST)/from-zero
+	sed -i 's/+so_from_ns=[0-9.]* +so_to_ns=[0-9.]*//' $(G1125_TRAFFIC_TEST)/from-zero/lane-1125/activity/run.log.cmd
+	sed -i 's/(adc_valid)" {640.5 0.999573}/(adc_valid)" {198901 0.310505}/' \
+	  $(G1125_TRAFFIC_TEST)/from-zero/lane-1125/activity/activity.tcl
+	@if python3 scripts/traffic_window.py duty --min $(TRAFFIC_MIN_DUTY) \
+	  $(foreach config,$(TRAFFIC_CONFIGS),--run $(G1125_TRAFFIC_TEST)/from-zero/$(config)) \
+	  > $(G1125_TRAFFIC_TEST)/from-zero.log; then echo "FAIL the window check passes a run from zero"; exit 1; fi
+	@grep -E '^FAIL traffic window: .*adc_valid is 0.310505 in the window 0.0 ns to the end' \
+	  $(G1125_TRAFFIC_TEST)/from-zero.log || { cat $(G1125_TRAFFIC_TEST)/from-zero.log; exit 1; }
+	printf 'TRAFFIC_SPAN 0.0000 0\nTRAFFIC_SPAN 3930.7320 1\nTRAFFIC_SPAN 7052.9400 0\n' > $(G1125_TRAFFIC_TEST)/span.log
+	python3 scripts/traffic_window.py span $(G1125_TRAFFIC_TEST)/span.log --period 0.88889 \
+	  $(foreach config,$(TRAFFIC_CONFIGS),--config signoff/$(config).toml)
+	sed 's/^from_ns = .*/from_ns = 0.0/' signoff/lane-1125.toml > $(G1125_TRAFFIC_TEST)/from-zero.toml
+	@if python3 scripts/traffic_window.py span $(G1125_TRAFFIC_TEST)/span.log --period 0.88889 \
+	  --config $(G1125_TRAFFIC_TEST)/from-zero.toml > $(G1125_TRAFFIC_TEST)/span-bad.log; then \
+	  echo "FAIL the span check passes a window from zero"; exit 1; fi
+	@grep -E '^FAIL traffic window: .* sets the window 0.0 to 7052.94 ns' $(G1125_TRAFFIC_TEST)/span-bad.log \
+	  || { cat $(G1125_TRAFFIC_TEST)/span-bad.log; exit 1; }
+	@echo "PASS the window check passes the written run and fails a window from zero"

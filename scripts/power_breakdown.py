@@ -528,12 +528,111 @@ def read_level(run, macros, partition_runs):
     idle, clock_energy = flop_idle(rows, units, pins, core[0])
     adc_valid = pins.get("adc_valid") or pins.get("adc0_valid")
     return {
+        "window_ns": read_window(run),
+        "clock_branches": clock_branches(rows, units, netlist),
+        "flop_drives": by_cell(rows, units, None, r"^(DFF|SDF)"),
+        "clock_leaf_drives": by_cell(rows, units, "clock tree buffers"),
+        "repair_kinds": repair_kinds(rows, units),
         "run": str(run), "top": top, "figures": figures, "notes": notes,
         "core_clk_toggles_per_s": core[0], "adc_valid_duty": adc_valid[1] if adc_valid else None,
         "units": dict(table), "units_sum_mw": total, "thresholds": dict(thresholds),
         "sram_liberty_mw": sram_liberty, "partition_copies_mw": copies,
         "clock_gates": gates, "flops": idle, "flop_clock_energy_fj": clock_energy,
     }
+
+
+# CLOCK TREE, DRIVE STRENGTHS AND REPAIR KINDS
+
+REPAIR_KIND = re.compile(r"^([a-z_]+?)\d+$")
+DRIVE = re.compile(r"^([A-Z0-9]+?)(x\w+?)_ASAP7_75t_(R|L|SL)$")
+
+
+def clock_branches(rows, units, netlist):
+    """Each clock tree buffer by the branch it sits on: the buffers behind a
+    clock gate take that gate's unit, the others are leaves (driving a flop, a
+    clock gate or an SRAM) or root and trunk (driving only other buffers)."""
+    behind_gate = {}
+    for row in rows:
+        if not row["cell"].startswith("ICG"):
+            continue
+        gate = row["instance"]
+        owner = gate.rsplit(".", 2)[0] if gate.count(".") >= 2 else gate
+        stack = list(netlist.output_nets(gate))
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            for load, pin in netlist.loads[net]:
+                if units.get(load) == "clock tree buffers" and load not in behind_gate:
+                    behind_gate[load] = owner
+                    stack.extend(netlist.output_nets(load))
+    branches = defaultdict(lambda: {"cells": 0, "total_mw": 0.0})
+    for row in rows:
+        name = row["instance"]
+        if units.get(name) != "clock tree buffers":
+            continue
+        if name in behind_gate:
+            branch = f"gated leaves: {behind_gate[name]}"
+        elif name.startswith("sram_clock_"):
+            branch = "SRAM clock leaves"
+        else:
+            loads = [load for net in netlist.output_nets(name) for load, pin in netlist.loads[net]]
+            drives_registers = any(FLOP.match(netlist.cell(load)) or netlist.cell(load).startswith("ICG")
+                                   for load in loads)
+            branch = "free-running leaves" if drives_registers else "root and trunk"
+        branches[branch]["cells"] += 1
+        branches[branch]["total_mw"] += row["total"] * 1e3
+    return dict(branches)
+
+
+def by_cell(rows, units, unit, pattern=None):
+    """Power of a unit's cells by master, or of the cells whose master matches a pattern."""
+    table = defaultdict(lambda: {"cells": 0, "total_mw": 0.0})
+    for row in rows:
+        if pattern is not None:
+            if not re.match(pattern, row["cell"]):
+                continue
+        elif units.get(row["instance"]) != unit:
+            continue
+        match = DRIVE.match(row["cell"])
+        key = f"{match.group(1)}{match.group(2)}" if match else row["cell"]
+        table[key]["cells"] += 1
+        table[key]["total_mw"] += row["total"] * 1e3
+    return dict(table)
+
+
+def repair_kinds(rows, units):
+    table = defaultdict(lambda: {"cells": 0, "total_mw": 0.0})
+    for row in rows:
+        if units.get(row["instance"]) != "repair and hold buffers":
+            continue
+        match = REPAIR_KIND.match(row["instance"])
+        kind = match.group(1) if match else row["instance"]
+        table[kind]["cells"] += 1
+        table[kind]["total_mw"] += row["total"] * 1e3
+    return dict(table)
+
+
+# THE ACTIVITY WINDOW
+# The power run's window is the one that its activity run was given.
+
+WINDOW_ARGUMENT = re.compile(r"\+so_(from|to)_ns=(\S+)")
+
+
+def read_window(run):
+    path = run / "activity" / "run.log.cmd"
+    if not path.is_file():
+        fail(f"{path} is missing")
+    found = dict(WINDOW_ARGUMENT.findall(path.read_text()))
+    try:
+        start = float(found.get("from", "0"))
+        end = float(found["to"]) if "to" in found else None
+    except ValueError:
+        fail(f"{path}: the window arguments {found} are not read")
+    print(f"read {path}: window {start} ns to {'the end' if end is None else f'{end} ns'}")
+    return [start, end]
 
 
 # OUTPUT
@@ -551,8 +650,8 @@ def level_text(name, level):
     lines = [name, "=" * len(name), "",
              f"Run {level['run']}, power_mw {power:.3f} mW at TT on the workload; the units sum to "
              f"{level['units_sum_mw']:.3f} mW. The core clock toggles {level['core_clk_toggles_per_s']:.5g} "
-             f"times a second" + (f", and adc_valid is high {100 * level['adc_valid_duty']:.1f}% of the run."
-                                  if level["adc_valid_duty"] is not None else "."), ""]
+             f"times a second" + (f", and adc_valid is high {100 * level['adc_valid_duty']:.1f}% of the counted window ({level['window_ns']} ns)."
+                                  if level['adc_valid_duty'] is not None else "."), ""]
     lines.append(rst_table(["Figure", "mW"], [[key, f"{figures[key]:.3f}"] for key in FIGURES]))
     rows = []
     for unit, entry in sorted(level["units"].items(), key=lambda item: -item[1]["total_mw"]):
@@ -577,6 +676,11 @@ def level_text(name, level):
                      f"{entry['clock_mw']:.3f}", f"{entry['load_share']:.3f}", f"{entry['idle_mw']:.3f}"])
     lines.append(rst_table(["Unit", "Flops", "Clocked every cycle", "Flop internal (mW)", "Clock part (mW)",
                             "Edges that change Q", "Clock on unchanged edges (mW)"], rows))
+    for key, title in (("clock_branches", "Clock tree branch"), ("clock_leaf_drives", "Clock buffer master"),
+                       ("flop_drives", "Flop master"), ("repair_kinds", "Repair and hold buffer kind")):
+        rows = [[item, f"{entry['cells']:,}", f"{entry['total_mw']:.3f}"]
+                for item, entry in sorted(level[key].items(), key=lambda pair: -pair[1]["total_mw"])]
+        lines.append(rst_table([title, "Cells", "Power (mW)"], rows))
     return "\n".join(lines)
 
 
@@ -598,6 +702,13 @@ def main():
         partition_runs = {"lane": levels[arguments.lane]["figures"]["power_mw"],
                           "crosstalk": levels[arguments.crosstalk]["figures"]["power_mw"]}
         levels[arguments.top] = read_level(arguments.signoff / arguments.top, macros, partition_runs)
+        # The top counts each partition by the report that its configuration
+        # names, so every partition run must have the top's window.
+        window = levels[arguments.top]["window_ns"]
+        for name in (arguments.lane, arguments.crosstalk):
+            if levels[name]["window_ns"] != window:
+                fail(f"the run {name} has the activity window {levels[name]['window_ns']}, "
+                     f"not the top's {window}")
 
         lane = levels[arguments.lane]
         sram = lane["units"]["SRAM"]
@@ -615,6 +726,7 @@ def main():
         "sram": {"instances": copies * len(lane["sram_liberty_mw"]), "liberty_mw": lane["sram_liberty_mw"],
                  "locked_mw": macros, "counted_per_lane_mw": per_lane, "counted_mw": counted},
         "logic_power_mw": logic,
+        "window_ns": window,
     }
     arguments.out.mkdir(parents=True, exist_ok=True)
     (arguments.out / "breakdown.json").write_text(json.dumps(summary, indent=1) + "\n")
@@ -627,7 +739,7 @@ def main():
             print(f"  {unit:36s} {entry['cells']:7d} cells {entry['total_mw']:8.3f} mW")
     print(f"SRAM: {copies} instances at {per_lane:.3f} mW each (Liberty {sum(lane['sram_liberty_mw']):.3f} "
           f"+ locked {sum(macros.values()):.2f}), {counted:.3f} mW")
-    print(f"logic power {logic:.3f} mW ({top_power:.3f} - {counted:.3f})")
+    print(f"logic power {logic:.3f} mW ({top_power:.3f} - {counted:.3f}), activity window {window} ns")
     print(f"PASS power breakdown, written to {arguments.out}")
     return 0
 

@@ -107,8 +107,11 @@ def write_level(folder, top, cells, added_mw, notes):
         rows.append("\t".join([name, cell] + [repr(value) for value in watts] + [repr(sum(watts))]))
     (folder / "power" / "instances.tsv").write_text("\n".join(rows) + "\n")
 
-    activity = [f'set "::so::activity(core_clk)" {{{CORE_TOGGLES:g} 0.5}}',
-                'set "::so::activity(adc_valid)" {198901 0.310505}']
+    # The valids of each level, high throughout the written traffic window
+    valids = {"lane": ["adc_valid"], "crosstalk": [f"lane{index}_sample_valid" for index in range(4)],
+              "chautauqua": [f"adc{index}_valid" for index in range(4)]}[top]
+    activity = [f'set "::so::activity(core_clk)" {{{CORE_TOGGLES:g} 0.5}}']
+    activity += [f'set "::so::activity({port})" {{640.5 0.999573}}' for port in valids]
     statements = []
     for name, cell, _, nets, toggles in cells:
         if nets is None:
@@ -124,6 +127,9 @@ def write_level(folder, top, cells, added_mw, notes):
     activity += ["foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {",
                  "    foreach object $objects {", "    }", "}"]
     (folder / "activity" / "activity.tcl").write_text("\n".join(activity) + "\n")
+    (folder / "activity" / "run.log.cmd").write_text(
+        f"cd /project && {folder}/activity/obj/bench +verilator+seed+1 +test=echo_workload +period_ns=0.88889 "
+        "+so_from_ns=3930.732 +so_to_ns=7052.94\n")
 
     ports = ["core_clk", "scan_en", "reg_read_data"]
     netlist = [f"module {top} ({', '.join(ports)});", " input core_clk;", " input scan_en;",

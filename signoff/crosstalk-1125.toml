@@ -1,74 +1,11 @@
-include = "signoff/crosstalk-1125.limits.toml"
+include = ["signoff/crosstalk-1125.limits.toml", "signoff/crosstalk-1125.common.toml"]
 name = "crosstalk-1125"
-design = "designs/crosstalk-1125.json"
 
-[files]
-synth = "build/1125/crosstalk/synth.v"
-def = "build/1125/crosstalk/final.def"
-gds = "build/1125/crosstalk/final.gds"
-
-# FROZEN FROM RELEASE 1.0
-# The grade's crosstalk partition is laid out again at the faster clock, in
-# the released partition's outline with the same pins.
-
-[frozen]
-start = "build/crosstalk/final.def"
-keep = ["pins", "pin_order", "outline"]
-
-# MODES
-
-[[mode]]
-name = "func"
-sdc = ["constraints/1125/crosstalk.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/1125/crosstalk.shift.sdc"]
-
-# PORT BUDGETS
-# Scan ports are fed from top pins and get the top's budget and 150 ps of top wiring.
-# Every other port faces a lane or the top logic and gets 75% of the period outside.
-
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.530]
-output_ns = [0.0, 0.620]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_*"
-modes = ["shift"]
-input_ns = [0.0, 3.150]
-output_ns = [0.0, 3.150]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*"
-input_pct = [0, 75]
-output_pct = [0, 75]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5.0
-
-# SCAN
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains stitched after global placement"
-
-# POWER
-# The final revision's workload, with the case folder as the command passes it
-
+# TRAFFIC WINDOW
+# Power and drop are measured while every lane's ADC valid is high: stimulus
+# lines 64 to 3579 of echo_workload, 3,516 cycles, with the times read from
+# the bench run (make 1125-traffic-span). make 1125-traffic-window checks the
+# valid duty inside it on this level's sign-off activity.
 [power]
-workload = "test=echo_workload,revision=final,cases=cases"
-
-# STRUCTURE
-
-[[allow]]
-what = "unread_input"
-names = ["reg_write_data"]
-reason = "no crosstalk register is wider than 20 bits, so write data bits 31:20 are unread"
+from_ns = 3930.732
+to_ns = 7052.94

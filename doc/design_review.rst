@@ -543,3 +543,62 @@ lever touches the tap-1 loop or the adaptation path.
        would load its own value, so the function is unchanged in every
        cycle.
      - the table of levers in run 26
+
+Traffic-power review
+--------------------
+
+The plan for release 1.4 (power in traffic and the partitions' port margin)
+was reviewed before any run; the review found T1 to T5, and the plan was
+fixed. Release 1.4 is open, so the last column says what covers each item
+now and what is still to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run that covers it
+   * - T1
+     - The top's configuration names one report per partition, whatever
+       window made it, so a traffic baseline read against whole-run
+       partition reports comes out near the whole-run figure, and a
+       whole-run top run against traffic reports far above it.
+     - serious
+     - Each figure is a set of three runs with one window: release 1.3 in
+       traffic, release 1.4 in traffic, release 1.4 over the whole run
+       (``*-1125-whole.toml``); the top's report paths come from ``[vars]``;
+       the breakdown script fails unless each partition run's window equals
+       the top's.
+     - ``make 1125-power-breakdown-test`` (a crosstalk run without the
+       window fails); run 29. Open: the top's traffic run did not count the
+       partitions' ``--only power`` reports (run 29).
+   * - T2
+     - The traffic figure, estimated at about 90 mW, and the levers' reach
+       had not been measured; the LMS updaters and the crosstalk filters
+       and update path had no lever.
+     - serious
+     - Release 1.3's traffic power measured first; levers estimated from it.
+     - run 29: 75.61 mW summed from the three traffic runs. Open: the
+       breakdown by unit and the levers.
+   * - T3
+     - A free-running leaf sized down to its flops would give each SRAM's
+       clock a leaf too weak for the 60 ps clock slew.
+     - serious
+     - A grade-only hook sizes the SRAM clock leaves for their load.
+     - open: no leaf has been resized yet.
+   * - T4
+     - Gate open shares from the whole run understate a new gate's share in
+       traffic.
+     - minor
+     - Open shares counted inside the same window.
+     - open.
+   * - T5
+     - The crosstalk partition has no ADC valid port.
+     - minor
+     - Its window and duty check read ``lane0_sample_valid`` to
+       ``lane3_sample_valid``.
+     - ``scripts/traffic_window.py``; run 29 (duty 0.999573 in the window,
+       0.310505 over the whole run, which fails);
+       ``make 1125-traffic-window-test``.

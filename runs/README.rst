@@ -363,3 +363,5 @@ Records:
   clean ``make signoff`` after release 1.3, identical to run 13.
 - ``28-metal-rehearsal-1.3.rst``: the metal-only rehearsal made again on
   release 1.3's lane, its change file derived anew, and its sign-off.
+- ``29-traffic-window.rst``: the traffic window of the workload, its duty
+  check, and release 1.3's power in traffic and over the whole run.

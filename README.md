@@ -74,6 +74,25 @@ the new lane.
   with run 13's routed DEFs and SIGNOFF PASS at all five levels (run 27).
   Later commits change records and documents only.
 
+- **Release 1.4 is open.** It is to cut the grade's logic power in traffic
+  by a tenth and give the partitions' port windows back (at least 15 ps).
+  What has landed (run 29, commit 81128c9): the traffic window, in which
+  every lane's ADC valid is high (3930.732 to 7052.94 ns of `echo_workload`,
+  3,516 cycles, read from the bench run by `make 1125-traffic-span`), set in
+  the three grade configurations, so that `make signoff-1125` now measures
+  power and drop in traffic; the valid duty check (`make
+  1125-traffic-window`, at least 0.99 on each level's valid ports, seen
+  failing on the whole run's 0.31); whole-run configurations
+  `*-1125-whole.toml`; the top's partition reports taken from `[vars]`; and
+  a breakdown script that fails on a partition run of another window.
+  Release 1.3 in traffic: lane 20.701 mW, crosstalk 24.047 mW, top's own
+  cells 2.023 mW, logic power 75.61 mW summed by hand (goal for 1.4: at most
+  68.05 mW). Not yet done: a top run that counts the partitions' traffic
+  runs (the command did not take their power from `--only power` reports),
+  the breakdown by unit in traffic, every lever, the port margin, and the
+  release itself. The figures of release 1.3 above are whole-run figures
+  from run 26, made with the configurations before the window.
+
 Power at TT counts each SRAM as the sign-off command counts it: the locked
 figure of the limits (2.0 mW a macro, 2.12 mW in the speed grade) added to
 the SRAM Liberty's own power, most of it the two clock pins on the ungated

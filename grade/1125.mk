@@ -304,7 +304,8 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 
 # HELD VALUES
 # A delay line whose gate closes one edge early must fail the RTL's own
-# held-value assertion in the workload's run.
+# held-value assertion in the workload's run, and so must an accumulator's
+# upper-part gate that ignores borrows and an FFE sample ring one word short.
 .PHONY: 1125-held-values
 1125-held-values: $(G1125_TREE)/applied
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held \
@@ -312,6 +313,16 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 	@grep -m1 'Assertion failed.*held while' $(G1125)/checks/held/mutant/run.log \
 	  || { echo "FAIL the early gate does not fail a held-value assertion"; exit 1; }
 	@echo "PASS a line gate that closes one edge early fails the held-value assertion"
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held_upper \
+	  --edit rtl/common/carry_reach.sv "| (zeros_high & (size[0] | zeros_low))" "" -j $(THREADS)
+	@grep -m1 'Assertion failed.*upper part held' $(G1125)/checks/held_upper/mutant/run.log \
+	  || { echo "FAIL a gate blind to borrows does not fail a held-value assertion"; exit 1; }
+	@echo "PASS an upper-part gate blind to borrows fails the held-value assertion"
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held_ring \
+	  --edit rtl/lane/lane_ffe.sv "POINTER_WIDTH'(RING - 1)" "POINTER_WIDTH'(RING - 2)" -j $(THREADS)
+	@grep -m1 'Assertion failed.*regressors differ' $(G1125)/checks/held_ring/mutant/run.log \
+	  || { echo "FAIL a ring one word short does not fail the regressor assertion"; exit 1; }
+	@echo "PASS an FFE ring one word short fails the regressor assertion"
 
 # SIGN-OFF
 # The released routed DEFs hold the grade's outline and pins, so they are

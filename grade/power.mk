@@ -39,8 +39,10 @@ endef
 
 # CLOCK GATE OPEN SHARES
 # The workload's bench run on the grade's RTL, with a counter bound into
-# every clock gate (scripts/gate_share.sv), over the whole run as sign-off
-# counts activity. Plusargs and period are the top's power run's. The lane's
+# every clock gate (scripts/gate_share.sv), inside the window in which
+# sign-off counts activity ([power] from_ns and to_ns of the lane's
+# configuration, the whole run where it has none). Plusargs and period are
+# the top's power run's. The lane's
 # file takes u_lane0's shares, because sign-off's lane run puts the netlist
 # there; the four lanes differ by under 0.01.
 GATE_SHARE_DESIGN   = designs/$(TOP)-1125.json
@@ -54,13 +56,17 @@ GATE_SHARE_PERIOD   = $(shell python3 -c 'import json, sys; print(json.load(open
 GATE_SHARE_SOURCES = $(patsubst $(G1125_TREE)/%,%,$(sort $(wildcard $(G1125_TREE)/rtl/*/*.sv))) \
   tb/fakeregfile_32x46.v tb/chautauqua_tb.sv
 
-$(G1125_GATE_SHARE)/run.log: $(G1125_TREE)/applied scripts/gate_share.sv $(GATE_SHARE_DESIGN)
+GATE_SHARE_CONFIG = signoff/lane-1125.toml
+GATE_SHARE_WINDOW = $(shell python3 -c 'import sys, tomllib; power = tomllib.load(open(sys.argv[1], "rb")).get("power", {}); \
+  print(" ".join(f"+share_{key}={power[key]}" for key in ("from_ns", "to_ns") if key in power))' $(GATE_SHARE_CONFIG))
+
+$(G1125_GATE_SHARE)/run.log: $(G1125_TREE)/applied scripts/gate_share.sv $(GATE_SHARE_DESIGN) $(GATE_SHARE_CONFIG)
 	rm -rf $(G1125_GATE_SHARE) && mkdir -p $(G1125_GATE_SHARE)
 	cd $(G1125_TREE) && $(call verilate,chautauqua_tb,$(abspath $(G1125_GATE_SHARE))/obj,$(GATE_SHARE_SOURCES) \
 	  $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(CURDIR)/scripts/gate_share.sv) \
 	  > $(abspath $(G1125_GATE_SHARE))/build.log 2>&1 || { tail -20 $(abspath $(G1125_GATE_SHARE))/build.log; exit 1; }
 	$(G1125_GATE_SHARE)/obj/bench $(bench_run_options) $(GATE_SHARE_PLUSARGS) +period_ns=$(GATE_SHARE_PERIOD) \
-	  > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	  $(GATE_SHARE_WINDOW) > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	mv $@.new $@
 
 $(addprefix $(G1125_GATE_SHARE)/,$(addsuffix .txt,$(LEVELS))) &: $(G1125_GATE_SHARE)/run.log scripts/gate_share.py

@@ -16,7 +16,7 @@ import re
 import sys
 from pathlib import Path
 
-ACCUMULATOR = re.compile(r"(?:^|\.)([A-Za-z_0-9]+)\.accumulator\[\d+\]")
+ACCUMULATOR = re.compile(r"(?:^|\.)([A-Za-z_0-9]+)\.accumulator(?:_low|_high)?\[\d+\]")
 
 
 def main():

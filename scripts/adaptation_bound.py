@@ -17,7 +17,7 @@ LANE_PORT = "crosstalk_error"
 TOP_LANE = "u_lane{pair}"
 TOP_CROSSTALK = "u_crosstalk"
 CROSSTALK_PORT = "lane{pair}_error"
-TAP = re.compile(r"^g_victim\[(\d+)\]\..*\.u_tap\.accumulator\[\d+\]")
+TAP = re.compile(r"^g_victim\[(\d+)\]\..*\.u_tap\.accumulator(?:_low|_high)?\[\d+\]")
 
 
 class BoundError(Exception):

@@ -1,19 +1,34 @@
-// Open share of each clock gate over a whole bench run, bound into the RTL.
+// Open share of each clock gate in a bench run, bound into the RTL.
 module gate_share (
   input logic clock,
   input logic enable,
   input logic test_enable
 );
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   longint edges;
   longint open_edges;
+  real    from_ns = 0.0;
+  real    to_ns = 1.0e18;
+
+  // COUNTED SPAN
+  // +share_from_ns and +share_to_ns limit the count to the window in which
+  // sign-off counts activity, the whole run by default.
+  initial begin
+    void'($value$plusargs("share_from_ns=%f", from_ns));
+    void'($value$plusargs("share_to_ns=%f", to_ns));
+  end
 
   // The gate's latch passes the enable that stands before the rising edge,
   // which is the value that this block samples.
   always @(posedge clock) begin
-    edges <= edges + 1;
-    if (enable === 1'b1 || test_enable === 1'b1)
-      open_edges <= open_edges + 1;
+    if ($realtime >= from_ns && $realtime <= to_ns) begin
+      edges <= edges + 1;
+      if (enable === 1'b1 || test_enable === 1'b1)
+        open_edges <= open_edges + 1;
+    end
   end
 
   final begin

@@ -263,9 +263,10 @@ ANONYMOUS = re.compile(r"^(_\d+_|remap\d+)$")
 
 LEVELS = {
     "lane": {
-        "cone": ("LMS updaters", r"^u_(ffe|dfe|echo)\.(accumulator|increment|update)[\[$]",
+        "cone": ("LMS updaters", r"^u_(ffe|dfe|echo)\.(accumulator|accumulator_low|accumulator_high|increment|update)[\[$]",
                  r"^(u_(ffe|dfe|echo)\._\d+_|_\d+_|remap\d+)$"),
         "rules": [
+            ("LMS updaters", r"^u_(ffe|dfe|echo)\.g_upper\[\d+\]\.u_reach\."),
             ("FFE", r"^u_ffe\."),
             ("DFE and slicer", r"^u_dfe\."),
             ("echo canceller", r"^u_echo\."),
@@ -281,7 +282,7 @@ LEVELS = {
     },
     "crosstalk": {
         "cone": ("update path",
-                 r"^(g_victim\[\d+\]\.g_aggressor\[\d+\]\.g_filter\.u_filter\.g_tap\[\d+\]\.u_tap\.accumulator"
+                 r"^(g_victim\[\d+\]\.g_aggressor\[\d+\]\.g_filter\.u_filter\.g_tap\[\d+\]\.u_tap\.accumulator(_low|_high)?"
                  r"|g_victim\[\d+\]\.(error|freeze))[\[$]",
                  r"^(g_victim\[\d+\]\.g_aggressor\[\d+\]\.g_filter\.u_filter\._\d+_|_\d+_|remap\d+)$"),
         "rules": [

@@ -306,6 +306,8 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 # A delay line whose gate closes one edge early must fail the RTL's own
 # held-value assertion in the workload's run, and so must an accumulator's
 # upper-part gate that ignores borrows and an FFE sample ring one word short.
+# A gate that opens more often than its definition costs power only, so the
+# RTL checks the condition itself, and such a gate must fail that check.
 .PHONY: 1125-held-values
 1125-held-values: $(G1125_TREE)/applied
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held \
@@ -323,6 +325,11 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 	@grep -m1 'Assertion failed.*regressors differ' $(G1125)/checks/held_ring/mutant/run.log \
 	  || { echo "FAIL a ring one word short does not fail the regressor assertion"; exit 1; }
 	@echo "PASS an FFE ring one word short fails the regressor assertion"
+	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/reach \
+	  --edit rtl/common/carry_reach.sv "(zeros_high & (size[0] | zeros_low))" "(zeros_high & (1'b1))" -j $(THREADS)
+	@grep -m1 'Assertion failed.*carry reach' $(G1125)/checks/reach/mutant/run.log \
+	  || { echo "FAIL a gate that opens too often does not fail the carry reach assertion"; exit 1; }
+	@echo "PASS an upper-part gate that opens too often fails the carry reach assertion"
 
 # SIGN-OFF
 # The released routed DEFs hold the grade's outline and pins, so they are

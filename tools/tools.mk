@@ -43,6 +43,15 @@ endef
 # count from, and the slew aim keeps clock pins under the sign-off limit.
 CLOCK_TREE_OPTIONS = -sink_clustering_enable -repair_clock_nets -max_skew 25 -max_slew 60
 
+# The speed grade's partitions. At -max_skew 25 laypnr holds 49 ps of the
+# limit back for skew on purpose (CTS-0911) and pads the free-running
+# branches with small buffers to the latest gated one. At 65 ps the lane's
+# tree takes 107 buffers instead of 160 and comes 36 ps earlier at the slow
+# corner (the crosstalk partition's 14 ps), so the derates on the clock paths
+# of the port registers and their reference register take less of the port
+# windows.
+PARTITION_CLOCK_TREE_OPTIONS_1125 = -sink_clustering_enable -repair_clock_nets -max_skew 65 -max_slew 60
+
 # Detailed routing takes a few ps of hold from registers that input ports feed,
 # which the global routes don't show. laypnr's own repair on extracted wires
 # mends them after the route.

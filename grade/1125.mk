@@ -58,10 +58,22 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # held 17 ps behind: the top's ADC and scan pins lie 230 um from lane 3's
 # inputs, which kept under 5 ps, while every path that lane 3 launches kept
 # 62 ps or more.
+# The partitions' clock trees are built with a wider skew limit than
+# release 1.0's (PARTITION_CLOCK_TREE_OPTIONS_1125 in tools/tools.mk). The
+# port budgets count from the reference register at the mean arrival, and the
+# 5% derates without reconvergence credit between it and a port register
+# grow with the tree's latency: at release 1.3's 242 ps (lane, slow corner)
+# they cost the upstream port 64 ps of its window, against 3 ps of real skew.
+# The lower, shallower tree gave the lane 14.5 ps and the crosstalk partition
+# 22.0 ps (from 10.8 and 12.7). After the tree, the lane's SRAM leaf, a
+# copy of a register leaf that the new tree makes BUFx6 class, is sized for
+# the SRAM's 50 fF and kept out of later sizing (flow/sram_clock_leaf.tcl).
 G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl \
                            POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
-                           PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4
-G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES)
+                           PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4 \
+                           POST_CTS_TCL=$(CURDIR)/flow/clock_tree_grade.tcl
+G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES) \
+                           flow/clock_tree_grade.tcl flow/sram_clock_leaf.tcl
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
                            PLACE_DENSITY=0.52 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
                            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/partition_recover.tcl $(G1125_SPARES) SPARE_GRID=8x4
@@ -117,6 +129,7 @@ G1125_lane_SYNTH_SDC = constraints/lane.func.sdc
 
 G1125_MAKE = $(MAKE) --no-print-directory BUILD=$(G1125) RTL_DIR=$(G1125_TREE)/rtl \
   TEST_DIR=$(G1125_TREE)/tests SDC_DIR=constraints/1125 CHECKS_OUT=$(G1125)/checks \
+  CLOCK_TREE_OPTIONS="$(PARTITION_CLOCK_TREE_OPTIONS_1125)" TOP_CLOCK_TREE_OPTIONS="$(TOP_CLOCK_TREE_OPTIONS)" \
   lane_SYNTH_SDC=$(G1125_lane_SYNTH_SDC) \
   $(foreach level,$(LEVELS),$(level)_LAYOUT_SETTINGS="$(G1125_$(level)_LAYOUT)" \
     $(level)_LAYOUT_FILES="$(G1125_$(level)_FILES)")

@@ -64,16 +64,21 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # 5% derates without reconvergence credit between it and a port register
 # grow with the tree's latency: at release 1.3's 242 ps (lane, slow corner)
 # they cost the upstream port 64 ps of its window, against 3 ps of real skew.
-# The lower, shallower tree gave the lane 14.5 ps and the crosstalk partition
-# 22.0 ps (from 10.8 and 12.7). After the tree, the lane's SRAM leaf, a
-# copy of a register leaf that the new tree makes BUFx6 class, is sized for
-# the SRAM's 50 fF and kept out of later sizing (flow/sram_clock_leaf.tcl).
+# The lower tree gave the crosstalk partition 22.0 ps of window (from 12.7)
+# and the lane 14.5 ps (from 10.8). In the lane, the registers behind input
+# ports then move to copies of their leaves that drive them alone, so they
+# clock 7 to 17 ps ahead of the mean at the slow corner (1 to 8 ps at the
+# fast one) and the fast corner pads them less
+# (flow/port_register_leaves.tcl): 19.7 ps, with 22 ps of port skew. After that, the lane's SRAM
+# leaf, a copy of a register leaf that the new tree makes BUFx6 class, is
+# sized for the SRAM's 50 fF and kept out of later sizing
+# (flow/sram_clock_leaf.tcl).
 G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl \
                            POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
                            PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4 \
-                           POST_CTS_TCL=$(CURDIR)/flow/clock_tree_grade.tcl
+                           POST_CTS_TCL=$(CURDIR)/flow/clock_tree_grade.tcl PORT_REGISTER_LEAVES=1
 G1125_lane_FILES         = flow/upstream_hold.tcl flow/scan_enable_tree.tcl flow/port_placement.tcl $(G1125_SPARE_FILES) \
-                           flow/clock_tree_grade.tcl flow/sram_clock_leaf.tcl
+                           flow/clock_tree_grade.tcl flow/sram_clock_leaf.tcl flow/port_register_leaves.tcl
 G1125_crosstalk_LAYOUT   = POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl PORT_REGISTER_DEPTH=2.16 \
                            PLACE_DENSITY=0.52 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/partition_route_reserve.tcl \
                            PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/partition_recover.tcl $(G1125_SPARES) SPARE_GRID=8x4

@@ -1,15 +1,11 @@
 source $::env(FLOW_DIR)/floorplan_util.tcl
 
 # EARLY LEAVES FOR INPUT PORT REGISTERS
-# A register that an input port feeds is held for hold at the fast corner by
-# padding buffers, which slow about twice as much at the slow corner as the
-# clock tree does, so each ps of padding costs nearly a ps of the port's
-# setup and hold window. Such registers leave their leaf for a copy of it,
-# fed from the same net and placed beside it, so that the clock routes near
-# the ports stay as the tree left them. The copy drives a few pins only, so
-# their clock comes earlier, the fast corner needs less padding and
-# the window widens. The copies stay within the port skew that sign-off
-# allows, which clock_tree_repair.tcl reports after the tree.
+# Registers that input ports feed move to a copy of their leaf, placed beside
+# it and driving them alone, so that they clock ahead of the mean arrival.
+# Hold at the fast corner then needs less padding, whose delay about doubles
+# at the slow corner and so costs the port's setup more than the earlier
+# clock does. The port skew that sign-off allows bounds the lead.
 set block [ord::get_db_block]
 
 proc output_net { inst } {

@@ -1,9 +1,9 @@
 # SRAM CLOCK LEAVES
 # Each SRAM's leaf is a copy of a register leaf, sized for that leaf's own
-# cluster. The SRAM's two clock pins and their wire load it with about 50 fF,
-# which a BUFx4 or BUFx6 class copy drives at over the 60 ps clock slew. The
-# leaf takes the smallest of these buffers that meets the tree's slew aim at
-# the slow corner, and is kept out of every later sizing step.
+# cluster, and the SRAM's two clock pins with their wire (about 50 fF) can
+# leave it over the 60 ps clock slew. The leaf takes the smallest of these
+# buffers that meets the tree's slew aim at the slow corner, and is kept out
+# of every later sizing step.
 set leaf_masters {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set leaf_slew_aim 60.0
 

@@ -58,6 +58,7 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # held 17 ps behind: the top's ADC and scan pins lie 230 um from lane 3's
 # inputs, which kept under 5 ps, while every path that lane 3 launches kept
 # 62 ps or more.
+#
 # The partitions' clock trees are built with a wider skew limit than
 # release 1.0's (PARTITION_CLOCK_TREE_OPTIONS_1125 in tools/tools.mk). The
 # port budgets count from the reference register at the mean arrival, and the
@@ -68,11 +69,10 @@ G1125_PATCHES = $(sort $(wildcard grade/1125-*.patch))
 # and the lane 14.5 ps (from 10.8). In the lane, the registers behind input
 # ports then move to copies of their leaves that drive them alone, so they
 # clock 7 to 17 ps ahead of the mean at the slow corner (1 to 8 ps at the
-# fast one) and the fast corner pads them less
-# (flow/port_register_leaves.tcl): 19.7 ps, with 22 ps of port skew. After that, the lane's SRAM
-# leaf, a copy of a register leaf that the new tree makes BUFx6 class, is
-# sized for the SRAM's 50 fF and kept out of later sizing
-# (flow/sram_clock_leaf.tcl).
+# fast one) and the fast corner pads them less: 19.7 ps, with 22 ps of port
+# skew (flow/port_register_leaves.tcl). After that, the lane's SRAM leaf, a
+# copy of a register leaf that the new tree makes BUFx6 class, is sized for
+# the SRAM's 50 fF and kept out of later sizing (flow/sram_clock_leaf.tcl).
 G1125_lane_LAYOUT        = PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/upstream_hold.tcl \
                            POST_GLOBAL_PLACE_SKIP_IO_TCL=$(CURDIR)/flow/port_placement.tcl \
                            PORT_REGISTER_PREFIXES=upstream_ PORT_REGISTER_DEPTH=2.16 $(G1125_SPARES) SPARE_GRID=4x4 \

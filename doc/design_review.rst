@@ -549,8 +549,7 @@ Traffic-power review
 
 The plan for release 1.4 (power in traffic and the partitions' port margin)
 was reviewed before any run; the review found T1 to T5, and the plan was
-fixed. Release 1.4 is open, so the last column says what covers each item
-now and what is still to run.
+fixed. T6 and T7 were found while the levers were built.
 
 .. list-table::
    :header-rows: 1
@@ -572,28 +571,33 @@ now and what is still to run.
        the breakdown script fails unless each partition run's window equals
        the top's.
      - ``make 1125-power-breakdown-test`` (a crosstalk run without the
-       window fails); run 29. Open: the top's traffic run did not count the
-       partitions' ``--only power`` reports (run 29).
+       window fails); run 29. The top counts a partition only by a whole
+       run that passed, so release 1.3's traffic figure comes from whole
+       sign-off runs of its three levels in the window (run 30).
    * - T2
      - The traffic figure, estimated at about 90 mW, and the levers' reach
        had not been measured; the LMS updaters and the crosstalk filters
        and update path had no lever.
      - serious
      - Release 1.3's traffic power measured first; levers estimated from it.
-     - run 29: 75.61 mW summed from the three traffic runs. Open: the
-       breakdown by unit and the levers.
+     - run 30: 75.61 mW by the breakdown script, by unit, branch, master
+       and repair kind; the levers and their measured shares in run 32.
    * - T3
      - A free-running leaf sized down to its flops would give each SRAM's
        clock a leaf too weak for the 60 ps clock slew.
      - serious
      - A grade-only hook sizes the SRAM clock leaves for their load.
-     - open: no leaf has been resized yet.
+     - ``flow/sram_clock_leaf.tcl`` after the tree, with the leaf kept out
+       of later sizing; ``flow/clock_tree_repair.tcl`` is unchanged (run
+       31).
    * - T4
      - Gate open shares from the whole run understate a new gate's share in
        traffic.
      - minor
      - Open shares counted inside the same window.
-     - open.
+     - the breakdown script reads each gate's share from the run's activity,
+       which is counted in the window (runs 30, 32); ``make 1125-gate-share``
+       counts the bench's shares inside the lane configuration's window.
    * - T5
      - The crosstalk partition has no ADC valid port.
      - minor
@@ -602,3 +606,24 @@ now and what is still to run.
      - ``scripts/traffic_window.py``; run 29 (duty 0.999573 in the window,
        0.310505 over the whole run, which fails);
        ``make 1125-traffic-window-test``.
+   * - T6
+     - A gate on an accumulator's upper part that opens more often than it
+       must costs power only, so no port and no case shows it, and two such
+       mutants survived the lane's bench (25 of 30, under the bar).
+     - serious
+     - ``carry_reach`` checks its condition against its definition in every
+       bench run.
+     - ``make 1125-held-values`` (a gate that ignores borrows fails the
+       held-value assertion, a gate that opens too often fails the
+       definition); run 32.
+   * - T7
+     - The FFE's sample ring holds its pointer during reset, so for 16 edges
+       after reset it holds older words than a shift line would.
+     - minor
+     - The regressors are compared with a shift line in simulation at every
+       update and once the ring is written through. The first update after
+       reset waits for the first valid word's error, 22 edges after that
+       word, by which time the ring has been written through.
+     - the regressor assertion in every bench run; ``make 1125-held-values``
+       (a ring one word short fails it). A case that updates within 16
+       edges of reset would be the test of it; the locked cases have none.

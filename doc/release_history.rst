@@ -7,9 +7,10 @@ The speed grade is the final revision laid out again at every level for a
 ``lane-1125``, ``crosstalk-1125`` and ``chautauqua-1125``, built by ``make
 signoff-1125`` into ``build/1125/``. Release 1.1 was its first layout, and
 release 1.2 added spare cells at every level and closed the bench's gaps.
-Both are closed. The grade's configurations now build release 1.3, so each
-of these releases is rebuilt from a checkout of its own commit. Release 1.0
-and release 1.3 are described in the README.
+Release 1.3 cut the grade's logic power on the workload with clock gates.
+All three are closed. The grade's configurations now build release 1.4, so
+each of these releases is rebuilt from a checkout of its own commit.
+Release 1.0 and release 1.4 are described in the README.
 
 .. list-table::
    :header-rows: 1
@@ -34,6 +35,13 @@ and release 1.3 are described in the README.
        bench runs on commit 92b03b2's tree (run 20); layout attempts on the
        working trees between 92b03b2 and 49f0540 (run 21); release 1.0's
        ``make signoff`` on a clean checkout of a5c6ae8 (run 23)
+   * - 1.3
+     - b57c947
+     - one clean ``make signoff-1125`` (run 26)
+     - run 26
+     - the power breakdown and levers (runs 24, 25); release 1.0 after it
+       (run 27); the metal-only rehearsal (run 28); the traffic window and
+       release 1.3 in traffic, rebuilt from b57c947 (runs 29, 30)
 
 Release 1.1
 -----------
@@ -174,10 +182,40 @@ Open at release 1.2:
   stage is still the fix held in reserve, and no run called for it (runs 17
   and 22).
 
+Release 1.3
+-----------
+
+Release 1.3 is the build of commit b57c947. One clean ``make signoff-1125
+SIGNOFF_FLAGS=--record`` built the grade's three levels, ran the own checks
+and gave SIGNOFF PASS at ``lane-1125``, ``crosstalk-1125`` and
+``chautauqua-1125``, and its release runs passed (run 26). Logic power at TT
+on ``echo_workload`` was 36.13 mW over the whole run, 80.7% of release 1.2's
+44.75 mW (runs 24, 26). Clock gates stop the FFE's sample line and tree
+stages, the DFE's Y delay, the echo symbol line and the crosstalk
+partition's delay lines, products and sums in the cycles in which they would
+load their own value (``grade/1125-power.patch``, run 25), so the ports
+behave as release 1.2's in every cycle. The metal-only rehearsal was made
+on its lane (run 28, not released), and ``make signoff`` after it rebuilt
+release 1.0 with run 13's routed DEFs (run 27).
+
+Open at release 1.3, and what release 1.4 made of it:
+
+- The cut came from the 69% of the workload in which no ADC word arrives.
+  In traffic the gates stay open, and logic power is 75.61 mW, measured in
+  the traffic window from whole sign-off runs of a rebuild of b57c947 (run
+  30). Release 1.4 cuts it with RTL levers and a lower clock tree.
+- The gated leaves clock later than the free-running port registers, and
+  the port windows fell to 10.8 ps (lane) and 12.7 ps (crosstalk). The
+  cause was the 5% derate on the longer tree, not skew (run 31); release
+  1.4's tree gives them back.
+- ``crosstalk-1125`` caught exactly 26 of 30 mutants; the lane's and the
+  top's control survivors 102 show only with a constant non-zero input word
+  while taps adapt, which no released case drives (run 26).
+
 Figures
 -------
 
-Each figure names its run. Release 1.0's columns and release 1.3's are in
+Each figure names its run. Release 1.0's columns and release 1.4's are in
 the README's table.
 
 .. list-table::
@@ -187,12 +225,15 @@ the README's table.
      - Limit
      - Release 1.1, 1,125 MHz
      - Release 1.2, spare cells
+     - Release 1.3, clock gates
    * - ``core_clk`` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty
      - slack >= 0
      - lane +8.7 ps, crosstalk +6.1 ps, top's own +37.6 ps; flat +3.1 ps (run
        17)
      - lane +10.1 ps, crosstalk +9.4 ps, top's own +71.3 ps; flat +10.9 ps (run
        22)
+     - lane +0.1 ps (a budgeted port path), crosstalk +1.4 ps, top's own
+       +53.8 ps; flat +23.7 ps (run 26)
    * - Hold at SS, TT and FF, 10 ps uncertainty
      - slack >= 0
      - lane +1.1 ps, crosstalk +5.3 ps, top's own +11.8 ps; flat +12.2 ps;
@@ -200,107 +241,145 @@ the README's table.
      - lane +8.8 ps, crosstalk +6.3 ps, top's own +12.0 ps; flat +12.1 ps;
        every partition port's setup and hold together 19.7 ps or more, the
        lane's upstream port registers at their pins (run 22)
+     - lane +7.3 ps, crosstalk +3.1 ps, top's own +13.2 ps; flat +12.6 ps
+       (run 26)
    * - Scan shift at 100 MHz (mode ``shift``)
      - slack >= 0
      - 22 chains shift through (run 17)
      - 22 chains shift through at their new lengths (run 22)
+     - setup +2.28 ns or more (run 26)
    * - Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps)
      - met, from the mean clock arrival
      - met at every level with the grade's budgets; port skew 4.2, 3.9, 18.3 ps
        (run 17)
      - met at every level with the grade's budgets; port skew 4.6, 4.9, 25.7 ps
        (run 22)
+     - met at every level; narrowest window of setup and hold 10.8 ps
+       (lane) and 12.7 ps (crosstalk), at least 10 ps; LMS accumulators
+       +37.0 ps or more in the partitions' runs (run 26)
    * - Throughput
      - 1.0 symbol per pair per cycle
      - 1.0 on the ``echo_workload`` run, canceller on (run 17)
      - 1.0 on the ``echo_workload`` run, canceller on (run 22)
+     - 1.0 (echo_workload run, canceller on) (run 26)
    * - DFE tap 1 in one cycle
      - one-cycle loop
      - +343.2 ps at 888.889 ps (run 17)
      - +339.5 ps at 888.889 ps (run 22)
+     - +321.9 ps (run 26)
    * - Crosstalk adaptation
      - <= 6 core cycles, ports included
      - 3 cycles (run 17)
      - 3 cycles (run 22)
+     - 3 cycles (run 26)
    * - Lane utilization
      - 54% at the start (final revision)
      - 54.9% at the floorplan; 64.1% routed (run 17)
      - 54.9% at the floorplan, spares 37.1 um2 (0.8%) beside it; 65.5% routed
        (run 22)
+     - 55.1% at the floorplan (target 54% within 3 points); 62.9% placed
+       (run 26)
    * - Crosstalk utilization
      - 50%
      - 50.5% at the floorplan (run 17)
      - 50.5% at the floorplan, spares 74.2 um2 (0.7%) beside it (run 22)
+     - 51.8% at the floorplan (target 50% within 3 points) (run 26)
    * - Channels between partitions
      - <= 12 um
      - 10.8 um (run 17)
      - 10.8 um (run 22)
+     - 10.82 um (run 26)
    * - Routing layers
      - partitions M1-M6, top M1-M7
      - partitions M1-M6, top M1-M7, held by the flow and the routing check of
        sign-off (run 17)
      - partitions M1-M6, top M1-M7, held by the flow and the routing check of
        sign-off (run 22)
+     - the same (run 26)
    * - SLVT share, routed
      - <= 35% of cells at every level
      - lane 30.0%, crosstalk 30.8%, top 17.6% (run 17)
      - lane 29.0%, crosstalk 30.2%, top 12.0% (run 22)
+     - lane 28.6%, crosstalk 29.3%, top 11.9% (run 26)
    * - Static IR drop
      - 3% per rail, 2% in a partition and 1% at the top
      - lane 0.69%, crosstalk 0.22%, top 0.39%; worst rail sum 1.06% (run 17)
      - lane 0.69%, crosstalk 0.13%, top 0.39%; worst rail sum 1.06% (run 22)
+     - lane 0.69%, crosstalk 0.17%, top 0.36%; worst rail sum 1.03% (run
+       26)
    * - Cells
      - about 21,000 a final lane, 20,000 crosstalk, 9,000 top
      - lane 20,836, crosstalk 44,644, top 6,933 own (placed) (run 17)
      - lane 21,613, crosstalk 45,864, top 7,122 own (placed, spares included)
        (run 22)
+     - lane 21,726, crosstalk 47,356, top 7,174 placed (run 26)
    * - Global route
      - no overflow
      - lane 0; crosstalk one edge one track over, top two edges, with free
        tracks (run 17)
      - 0 edges over the adjusted capacity at every level (run 22)
+     - no edge over its adjusted capacity at any level (run 26)
    * - Spare cells (release 1.2)
      - every cell within 20 um of a complete cluster
      - none
      - lane 16 clusters, 304 cells, 37.1 um2; crosstalk 32, 608, 74.2 um2; top
        31 and 4 gate-only groups, 659, 79.0 um2; farthest cell 17.5, 18.1, 19.8
        um; 0.35 mW of 78.0 mW at TT, all in the spare flops (run 22)
+     - every cell within 20 um; 304, 608, 660 spare cells; spare flops on
+       free-running leaves; every ``cfg_clk`` register within 20 um of a
+       ``cfg_clk`` spare flop (run 26)
+   * - Logic power at TT on ``echo_workload``
+     - release 1.3: at most 90% of release 1.2's
+     - -
+     - 44.75 mW (run 24)
+     - 36.13 mW over the whole run, 80.7% of release 1.2's; 75.61 mW in
+       traffic (runs 26, 30)
    * - Coverage
      - 90% of lines and branches
      - lane 100% / 99.4%; crosstalk 100% / 96.0%; top 100% / 99.7% (run 17)
      - lane 100% / 99.4%; crosstalk 100% / 98.0%; top 100% / 99.7% (run 22)
+     - lines 100%, branches 99.4%, 98.4%, 99.7% (run 26)
    * - Mutants
      - 26 of 30, 14 of 20 in control
      - lane 27/18, crosstalk 26/20, top 29/18 (run 17)
      - lane 27/18, crosstalk 28/20 (27 of 30 without the proof's replacement),
        top 29/18 (run 22)
+     - lane 27/18, crosstalk 26/16, top 29/18 (run 26)
    * - Equivalence
      - final netlist equal to the RTL
      - proved at every level (run 17)
      - proved at every level (run 22)
+     - proved at every level (run 26)
    * - Scan
      - 22 chains, one clock each
      - 22 chains shift through (run 17)
      - 22 chains, the spare flops on them (run 22)
+     - 22 chains shift through in simulation (run 26)
    * - Reset
      - no control output unknown after reset
      - none at any level (run 17)
      - none at any level (run 22)
+     - none at any level (run 26)
    * - Outline and pins
      - fixed at RTL freeze
      - release 1.0's pins, pin order and outline at every level (0 changes)
        (run 17)
      - release 1.0's pins, pin order and outline at every level (0 changes)
        (run 22)
+     - release 1.0's outline, pins and pin order at every level, 0 changes
+       (run 26)
    * - DRC, LVS
      - no error class beyond a stock block's
      - pass at every level (sampled DRC windows) (run 17)
      - pass at every level (sampled DRC windows) (run 22)
+     - pass at every level (run 26)
    * - Sign-off
      - SIGNOFF PASS at every level
      - PASS, PASS, PASS (run 17)
      - PASS, PASS, PASS (run 22)
+     - PASS, PASS, PASS (run 26)
    * - Release
      - ``--release`` bars at every level
      - PASS, PASS, PASS (run 18)
      - PASS, PASS, PASS (run 22)
+     - PASS, PASS, PASS (run 26)

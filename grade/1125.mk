@@ -243,13 +243,17 @@ $(G1125)/$(TOP)/flat_timing.txt: $(G1125)/$(TOP)/final.def $(foreach part,$(PART
 # OWN CHECKS
 # Scan shift through the placed levels, four-state reset of the synthesized
 # netlists, the adaptation bound, the floorplan targets of each level (the
-# lane's are the final revision's) and the reach of the spare cells.
+# lane's are the final revision's) and the reach of the spare cells. The
+# crosstalk partition recovers thresholds only before detailed routing, so
+# its SLVT share is judged on the routed DEF (routed-figures-1125): release
+# 1.4's placed partition has 38.3% SLVT cells and its routed one 33.6%.
 .PHONY: 1125-checks
 1125-checks: 1125-layout
 	$(G1125_MAKE) $(addprefix check-scan-,$(LEVELS)) $(addprefix check-four-state-,$(LEVELS)) check-adaptation
 	$(MAKE) --no-print-directory 1125-negative-rail
 	python3 scripts/check_floorplan.py lane $(G1125)/lane/placed.def --netlist $(G1125)/lane/synth.v --revision final
-	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/placed.def --netlist $(G1125)/crosstalk/synth.v
+	python3 scripts/check_floorplan.py crosstalk $(G1125)/crosstalk/placed.def --netlist $(G1125)/crosstalk/synth.v \
+	  --only utilization,macros,keepout,pins,layers,scan
 	python3 scripts/check_floorplan.py $(TOP) $(G1125)/$(TOP)/placed.def --netlist $(G1125)/$(TOP)/synth.v \
 	  --lef $(G1125)/lane/abstract/lane.lef --lef $(G1125)/crosstalk/abstract/crosstalk.lef
 	$(MAKE) --no-print-directory 1125-spares

@@ -255,7 +255,7 @@ FIXED_RULES = [
     ("spares", "name", r"^spare_"),
     ("clock gates", "cell", r"^ICG"),
     ("clock gates", "name", r"(^|\.)u_\w*gate\."),
-    ("clock tree buffers", "name", r"^(clkbuf_|clknet_|clkload|clock_(tap|trunk|delay)_|sram_clock_)"),
+    ("clock tree buffers", "name", r"^(clkbuf_|clknet_|clkload|clock_(tap|trunk|delay)_|sram_clock_|port_clock_leaf_)"),
     ("repair and hold buffers", "name",
      r"^(rebuffer|hold|input|output|load_slew|max_length|wire|split|fanout|clone)\d+$"),
 ]

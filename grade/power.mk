@@ -159,3 +159,17 @@ G1125_TRAFFIC_TEST = $(G1125)/traffic-window-test
 	@grep -E '^FAIL traffic window: .* sets the window 0.0 to 7052.94 ns' $(G1125_TRAFFIC_TEST)/span-bad.log \
 	  || { cat $(G1125_TRAFFIC_TEST)/span-bad.log; exit 1; }
 	@echo "PASS the window check passes the written run and fails a window from zero"
+
+# POWER OVER THE WHOLE RUN
+# The whole-run configurations' --only power runs, each in its folder under
+# build/power-whole, and the logic power summed from them as the top counts
+# it: the top counts a partition by its own run only when that run is a
+# whole sign-off that passed, which an --only run is not.
+POWER_WHOLE = $(BUILD)/power-whole
+
+.PHONY: 1125-power-whole
+1125-power-whole:
+	$(foreach level,lane crosstalk $(TOP),signoff run signoff/$(level)-1125-whole.toml --only power \
+	  --out $(POWER_WHOLE)/$(level)-1125-whole &&) true
+	python3 scripts/power_sum.py --lane $(POWER_WHOLE)/lane-1125-whole --crosstalk $(POWER_WHOLE)/crosstalk-1125-whole \
+	  --top $(POWER_WHOLE)/$(TOP)-1125-whole

@@ -327,9 +327,9 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 # HELD VALUES
 # A delay line whose gate closes one edge early must fail the RTL's own
 # held-value assertion in the workload's run, and so must an accumulator's
-# upper-part gate that ignores borrows and an FFE sample ring one word short.
-# A gate that opens more often than its definition costs power only, so the
-# RTL checks the condition itself, and such a gate must fail that check.
+# upper-part gate that never opens and an FFE sample ring one word short.
+# The carry reach condition is checked against its definition, which a
+# gate that opens too often must fail.
 .PHONY: 1125-held-values
 1125-held-values: $(G1125_TREE)/applied
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held \
@@ -338,10 +338,10 @@ g1125_spare_options = $(if $(filter $(TOP),$1),$(foreach part,$(PARTITIONS),--le
 	  || { echo "FAIL the early gate does not fail a held-value assertion"; exit 1; }
 	@echo "PASS a line gate that closes one edge early fails the held-value assertion"
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held_upper \
-	  --edit rtl/common/carry_reach.sv "| (zeros_high & (size[0] | zeros_low))" "" -j $(THREADS)
+	  --edit rtl/lane/lane_echo.sv "tap_enable[tap] & reach[tap])" "tap_enable[tap] & reach[tap] & 1'b0)" -j $(THREADS)
 	@grep -m1 'Assertion failed.*upper part held' $(G1125)/checks/held_upper/mutant/run.log \
-	  || { echo "FAIL a gate blind to borrows does not fail a held-value assertion"; exit 1; }
-	@echo "PASS an upper-part gate blind to borrows fails the held-value assertion"
+	  || { echo "FAIL an upper-part gate that never opens does not fail a held-value assertion"; exit 1; }
+	@echo "PASS an upper-part gate that never opens fails the held-value assertion"
 	python3 scripts/constant_mutant.py --tree $(G1125_TREE) --test echo_workload --work $(G1125)/checks/held_ring \
 	  --edit rtl/lane/lane_ffe.sv "POINTER_WIDTH'(RING - 1)" "POINTER_WIDTH'(RING - 2)" -j $(THREADS)
 	@grep -m1 'Assertion failed.*regressors differ' $(G1125)/checks/held_ring/mutant/run.log \

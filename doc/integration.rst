@@ -233,7 +233,10 @@ period in the driving partition, 50% for the top's wire and 25% in the
 receiving one. Each partition's own run charges the 28 ps setup uncertainty
 against its 222 ps, so 194 ps remain. Every port of both partitions must keep
 at least 10 ps of setup and hold slack together (``scripts/port_window.py``
-on each partition's sign-off run).
+on each partition's sign-off run); release 1.4 keeps 15 ps or more. Since
+release 1.4 the lane's input port registers clock 7 to 17 ps ahead of the
+mean arrival at the slow corner, on copies of their leaves, so they need
+less hold padding (run 31).
 
 Layout differences
 ~~~~~~~~~~~~~~~~~~
@@ -260,105 +263,52 @@ Layout differences
   clock arrival after the tree, and sign-off, which finds the mean on the
   routed design, read one input wire 20 ps tighter than the flow did (run 16).
 
-Power of release 1.3
+Power of release 1.4
 --------------------
 
 Logic power is the ``chautauqua-1125`` run's power less the four SRAM
 instances' counted power (see "Layers and power"), with the partitions
-counted by their own runs. Release 1.3 stops the clock of the FFE's sample
-line and tree stages, the DFE's Y delay, the echo symbol line and the
-crosstalk partition's delay lines, products and sums in every cycle in which
-they would load their own value, so the ports see release 1.2's function in
-every cycle. The figures are at TT on ``echo_workload`` from the clean
-build's sign-off runs through ``scripts/power_breakdown.py`` (run 26).
+counted by their own runs, all in one activity window. The grade's sign-off
+runs count power in the traffic window of ``echo_workload``, in which every
+lane's ADC valid is high (3930.732 to 7052.94 ns), the receiver's mission
+mode. Release 1.4 keeps release 1.3's gates, which stop delay lines and
+pipeline stages while no word arrives, and adds three things that work in
+traffic: each LMS tap's coefficient bits are clocked only when the step can
+carry into them, the FFE's lag positions are a ring of which one word loads
+at each edge, and the partitions' clock trees are lower. The ports see
+release 1.3's function in every cycle. Figures are at TT from the clean
+build's sign-off runs through ``scripts/power_breakdown.py`` (run 32); over
+the whole run they come from the whole-run configurations' ``--only power``
+runs, summed by ``scripts/power_sum.py`` (``make 1125-power-whole``).
 
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Power at TT (mW)
-     - Internal, switching, leakage (mW)
-     - Clock, sequential, combinational, macro (mW)
-   * - ``lane-1125``
-     - 14.339
-     - 9.799, 2.225, 0.195
-     - 1.170, 2.305, 2.549, 8.315
+     - In traffic (mW)
+     - Over the whole run (mW)
+   * - ``lane-1125``, each copy (SRAM 8.316 mW counted in)
+     - 19.287
+     - 13.867
    * - ``crosstalk-1125``
-     - 10.203
-     - 5.854, 4.187, 0.162
-     - 1.585, 2.799, 5.818, 0
-   * - ``chautauqua-1125``, whole block
-     - 69.387
-     - 1.199, 0.613, 0.017 (top's own cells)
-     - 0.857, 0.602, 0.370, 67.558 (the partitions' own runs)
+     - 23.248
+     - 10.038
+   * - ``chautauqua-1125``, top's own cells
+     - 2.078
+     - 1.878
+   * - Logic power
+     - 69.21 (release 1.3: 75.61)
+     - 34.12 (release 1.3: 36.13)
 
-Logic power is 36.13 mW against release 1.2's 44.75 mW (run 24), 80.7%.
+In traffic the lane's logic splits into LMS updaters 2.34, FFE 2.25, DFE and
+slicer 1.70, echo canceller 1.55, clock tree 1.47 and repair and hold
+buffers 0.95 mW; the crosstalk partition's into filters 9.45, update path
+5.64, delay lines 3.64, clock tree 2.48 and repair and hold buffers 1.65 mW.
+The script's output (``build/1125/power``) and run 32 give each unit, clock
+branch, master and clock gate.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - ``lane-1125`` (mW)
-     - ``crosstalk-1125`` (mW)
-   * - SRAM, as counted
-     - 8.315
-     - -
-   * - FFE
-     - 0.894
-     - -
-   * - DFE and slicer
-     - 1.012
-     - -
-   * - LMS updaters
-     - 1.392
-     - -
-   * - Echo canceller
-     - 0.555
-     - -
-   * - Deskew FIFO logic
-     - 0.222
-     - -
-   * - Monitor
-     - 0.122
-     - -
-   * - Filters
-     - -
-     - 3.158
-   * - Update path
-     - -
-     - 3.283
-   * - Delay lines
-     - -
-     - 1.272
-   * - Register bank
-     - 0.098
-     - 0.076
-   * - Clock tree buffers
-     - 1.151
-     - 1.508
-   * - Clock gates
-     - 0.020
-     - 0.079
-   * - Repair and hold buffers
-     - 0.437
-     - 0.735
-   * - Spares
-     - 0.044
-     - 0.088
-   * - Ports, reset and glue
-     - 0.076
-     - 0.003
-
-The top's own cells take 1.828 mW: clock tree 0.853, repair and hold
-buffers 0.346, deskew streams 0.210, register bus and AXI 0.140,
-alignment 0.117, spares 0.087, framer 0.068 mW and the rest. Leakage by
-threshold class and each clock gate's open share are in the script's output
-(``build/1125/power``) and in run 26; the new gates are open 31.5 to 33.6%
-of the workload's cycles, about the share in which valid words arrive.
-
-The cut comes from the part of the workload run in which no valid word
-arrives. A block that receives words without pause draws release 1.2's
-logic power plus about 0.16 mW for the gates' counters and enables.
+A block that receives words without pause draws the traffic figure; the
+whole run's figure holds for the workload's 31% duty.
 
 Spare cells
 -----------
@@ -432,8 +382,8 @@ instance, cell, location, orientation, cluster, chain).
 Metal-only changes
 ------------------
 
-A fix found after the base layers are made is built on release 1.3's routed
-lane from its spare cells alone. No cell is added, removed, moved or resized,
+A fix found after the base layers are made is built on the grade's routed
+lane (release 1.4's) from its spare cells alone. No cell is added, removed, moved or resized,
 fill included, so the masks of the front end (diffusion, poly, M1 pins and
 rails, and the cells' own contacts) stay as they are. A fix changes only the
 signal routing on M2 to M6 and the vias from V1 up, since every spare input
@@ -450,7 +400,7 @@ Each change is named (``NAME`` below) and keeps four files:
   tree, whose bench runs include the change's own run;
 - ``signoff/lane-1125-NAME.toml``, the grade's limits with a ``[frozen]``
   table that keeps ``base_layers``, ``pins``, ``pin_order`` and ``outline``
-  against release 1.3's routed lane (``build/1125/lane/final.def``).
+  against the grade's routed lane (``build/1125/lane/final.def``).
 
 The steps are:
 
@@ -489,6 +439,8 @@ STATUS bit 4 on one spare flop and nine spare gates of cluster 10. On
 release 1.3's lane it reconnects 30 pins and routes 19 nets again (run 28),
 and on release 1.2's it took eight gates, 28 pins and 18 nets (run 19). It
 is not part of any release.
+It has not yet been made on release 1.4's lane, whose change file must be
+derived again first.
 
 The router may move a few wires of nets next to the changed ones. Those
 wires are on the same layers, and the frozen check's rerouted count includes

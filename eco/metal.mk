@@ -1,6 +1,6 @@
 # METAL-ONLY CHANGES
-# A change to release 1.3's routed lane that re-purposes its spare cells and
-# changes metal only. Its RTL comes as eco/NAME.patch on a copy of the
+# A change to the grade's routed lane (release 1.4's) that re-purposes its
+# spare cells and changes metal only. Its RTL comes as eco/NAME.patch on a copy of the
 # grade's tree, and its connections as eco/NAME.change, one spare pin and the
 # net that it joins a line, found from the changed registers' cones in the
 # resynthesized netlist (make metal-cones). The stage reads the routed

@@ -306,6 +306,33 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - not reported (incremental)
      - 0 router; drc passes
      - 3,117 (lane with SRAM and spares, unchanged)
+   * - 30
+     - lane-1125, crosstalk-1125, chautauqua-1125 (release 1.3, b57c947)
+     - whole sign-off runs in the traffic window
+     - +0.1, +1.4, +53.8 (own)
+     - 0
+     - +7.3, +3.1, +13.2 (own)
+     - 0, 0, 0
+     - drc passes
+     - as run 26
+   * - 31
+     - lane-1125, crosstalk-1125
+     - routed partitions with release 1.4's clock trees on release 1.3's RTL, --only timing sign-off runs
+     - +2.2, +3.6
+     - 0
+     - +5.2, +4.7
+     - 0, 0
+     - not run
+     - 3,210 (lane), 6,138 (crosstalk), the router's design area
+   * - 32
+     - lane-1125, crosstalk-1125, chautauqua-1125
+     - whole sign-off from one clean checkout, release 1.4 (not released)
+     - +3.4, +3.1, +20.8 (own), +1.8 (flat)
+     - 0
+     - +13.6, +5.5, +12.5 (own), +12.8 (flat)
+     - 0, 0, 0
+     - drc passes
+     - 3,181 (lane, with SRAM and spares), 6,156 (crosstalk), 863 (top, own logic)
 
 Records:
 
@@ -365,3 +392,12 @@ Records:
   release 1.3's lane, its change file derived anew, and its sign-off.
 - ``29-traffic-window.rst``: the traffic window of the workload, its duty
   check, and release 1.3's power in traffic and over the whole run.
+- ``30-traffic-breakdown-1.3.rst``: release 1.3's power in traffic by unit,
+  clock branch, master and repair kind, from whole sign-off runs of a
+  rebuild of b57c947 (75.61 mW of logic power).
+- ``31-partition-clock-trees.rst``: release 1.4's partition clock trees,
+  the port windows they give back (lane 19.7 ps, crosstalk 22.0 ps), the
+  SRAM clock leaf and the clock buffers before and after.
+- ``32-release-1.4.rst``: release 1.4's levers with their estimates and
+  measured shares, its clean sign-off build, the traffic breakdown beside
+  release 1.3's, the whole-run power, and what limits the next cut.

@@ -15,18 +15,18 @@ chautauqua,timed_endpoints,3640
 chautauqua,wire_length_um,97816
 chautauqua-1125,bench_cycles,11323
 chautauqua-1125,bench_symbols_per_pair_per_cycle,1
-chautauqua-1125,cell_area_um2,842.841
+chautauqua-1125,cell_area_um2,862.771
 chautauqua-1125,core_area_um2,53876
 chautauqua-1125,die_area_um2,53876
 chautauqua-1125,excepted_endpoints,0
 chautauqua-1125,exceptions,2
-chautauqua-1125,hold_slack_ns,0.013242
+chautauqua-1125,hold_slack_ns,0.012531
 chautauqua-1125,period_ns,0.888889
-chautauqua-1125,power_mw,69.387
-chautauqua-1125,setup_slack_ns,0.053775
+chautauqua-1125,power_mw,102.474
+chautauqua-1125,setup_slack_ns,0.020777
 chautauqua-1125,synth_cells,1772
 chautauqua-1125,timed_endpoints,3786
-chautauqua-1125,wire_length_um,101912
+chautauqua-1125,wire_length_um,103938
 chautauqua-final,bench_cycles,11323
 chautauqua-final,bench_symbols_per_pair_per_cycle,1
 chautauqua-final,cell_area_um2,717.963
@@ -57,18 +57,18 @@ crosstalk,timed_endpoints,15122
 crosstalk,wire_length_um,227294
 crosstalk-1125,bench_cycles,11323
 crosstalk-1125,bench_symbols_per_pair_per_cycle,1
-crosstalk-1125,cell_area_um2,6102.43
+crosstalk-1125,cell_area_um2,6156.13
 crosstalk-1125,core_area_um2,10462.6
 crosstalk-1125,die_area_um2,10940.8
 crosstalk-1125,excepted_endpoints,0
 crosstalk-1125,exceptions,2
-crosstalk-1125,hold_slack_ns,0.00307
+crosstalk-1125,hold_slack_ns,0.005504
 crosstalk-1125,period_ns,0.888889
-crosstalk-1125,power_mw,10.2029
-crosstalk-1125,setup_slack_ns,0.001424
-crosstalk-1125,synth_cells,43057
-crosstalk-1125,timed_endpoints,15498
-crosstalk-1125,wire_length_um,243131
+crosstalk-1125,power_mw,23.2475
+crosstalk-1125,setup_slack_ns,0.003105
+crosstalk-1125,synth_cells,42820
+crosstalk-1125,timed_endpoints,15594
+crosstalk-1125,wire_length_um,241163
 lane,bench_cycles,9785
 lane,bench_symbols_per_pair_per_cycle,1
 lane,cell_area_um2,2722.41
@@ -85,18 +85,18 @@ lane,timed_endpoints,9470
 lane,wire_length_um,91680.2
 lane-1125,bench_cycles,11323
 lane-1125,bench_symbols_per_pair_per_cycle,1
-lane-1125,cell_area_um2,3116.82
+lane-1125,cell_area_um2,3180.67
 lane-1125,core_area_um2,4928.04
 lane-1125,die_area_um2,5235.97
 lane-1125,excepted_endpoints,0
 lane-1125,exceptions,2
-lane-1125,hold_slack_ns,0.007286
+lane-1125,hold_slack_ns,0.013648
 lane-1125,period_ns,0.888889
-lane-1125,power_mw,14.3388
-lane-1125,setup_slack_ns,9.5e-05
-lane-1125,synth_cells,18343
-lane-1125,timed_endpoints,10870
-lane-1125,wire_length_um,107638
+lane-1125,power_mw,19.2865
+lane-1125,setup_slack_ns,0.003365
+lane-1125,synth_cells,18986
+lane-1125,timed_endpoints,11006
+lane-1125,wire_length_um,108951
 lane-final,bench_cycles,11323
 lane-final,bench_symbols_per_pair_per_cycle,1
 lane-final,cell_area_um2,3000.27

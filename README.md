@@ -13,7 +13,8 @@ grade of the final revision runs at 1.125 GHz for a 2.25 GS/s ADC, in the
 same outline, pins and layers (release 1.1), and carries spare cells for
 metal-only fixes in release 1.2. Release 1.3 cuts the grade's logic power
 on the workload to 81% of release 1.2's with clock gates on its delay lines
-and pipeline stages.
+and pipeline stages, and release 1.4 cuts it further while every ADC word
+arrives, in the receiver's mission mode.
 
 ![Routed top, run 09](doc/chautauqua.png)
 
@@ -21,7 +22,7 @@ The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the design
 reviews are in [doc/design_review.rst](doc/design_review.rst) and the notes for
 chip integration, with what differs between the revisions, are in
-[doc/integration.rst](doc/integration.rst). Releases 1.1 and 1.2, with their
+[doc/integration.rst](doc/integration.rst). Releases 1.1 to 1.3, with their
 figures and open items, are in
 [doc/release_history.rst](doc/release_history.rst).
 
@@ -57,41 +58,40 @@ the new lane.
   of its own commit, because the grade's configurations now build release
   1.3. Their figures, status and open items are in
   [doc/release_history.rst](doc/release_history.rst).
-- **Release 1.3 is closed. It is the build of commit b57c947.** One
-  clean `make signoff-1125 SIGNOFF_FLAGS=--record` built the grade's three
-  levels, ran the own checks and gave SIGNOFF PASS at `lane-1125`,
-  `crosstalk-1125` and `chautauqua-1125` (run 26). Logic power at TT on
-  `echo_workload` is 36.13 mW, 80.7% of release 1.2's 44.75 mW (runs 24,
-  26): clock gates stop the FFE's sample line and tree stages, the DFE's Y
-  delay, the echo symbol line and the crosstalk partition's delay lines,
-  products and sums in the cycles in which they would load their own value
-  (`grade/1125-power.patch`, run 25), so the ports behave as release 1.2's
-  in every cycle. Every target of release 1.2 holds at every level and flat.
-  The top has a `cfg_clk` spare flop 15 um from its `cfg_clk` reset
-  synchronizer. The metal-only procedure takes release 1.3's lane as its
-  base, and its rehearsal was made again there (run 28, not released).
-  `make signoff` after release 1.3 rebuilt release 1.0 of both revisions
-  with run 13's routed DEFs and SIGNOFF PASS at all five levels (run 27).
-  Later commits change records and documents only.
-
-- **Release 1.4 is open.** It is to cut the grade's logic power in traffic
-  by a tenth and give the partitions' port windows back (at least 15 ps).
-  What has landed (run 29, commit 81128c9): the traffic window, in which
-  every lane's ADC valid is high (3930.732 to 7052.94 ns of `echo_workload`,
-  3,516 cycles, read from the bench run by `make 1125-traffic-span`), set in
-  the three grade configurations, so that `make signoff-1125` now measures
-  power and drop in traffic; the valid duty check (`make
-  1125-traffic-window`, at least 0.99 on each level's valid ports, seen
-  failing on the whole run's 0.31); whole-run configurations
-  `*-1125-whole.toml`; the top's partition reports taken from `[vars]`; and
-  a breakdown script that fails on a partition run of another window.
-  Release 1.3 in traffic: lane 20.701 mW, crosstalk 24.047 mW, top's own
-  cells 2.023 mW, logic power 75.61 mW summed by hand (goal for 1.4: at most
-  68.05 mW). Not yet done: a top run that counts the partitions' traffic
-  runs (the command did not take their power from `--only power` reports),
-  the breakdown by unit in traffic, every lever, the port margin, and the
-  release itself. The figures of release 1.3 above are whole-run figures
-  from run 26, made with the configurations before the window.
+- **Release 1.3 is closed. It is the build of commit b57c947** (run 26).
+  Its figures, status and open items are in the release history. Rebuilt
+  from that commit with the traffic window, its logic power in traffic is
+  75.61 mW (run 30).
+- **Release 1.4 is built but not signed off. Its figures come from the
+  clean build of commit 7d3e3ac** (run 32); later commits change the own
+  checks' make rules, scripts, records and documents only. It cuts the
+  grade's logic power in traffic with a gate on every LMS tap's upper part,
+  a ring for the FFE's lag positions (`grade/1125-traffic.patch`) and lower
+  partition clock trees (run 31), and gives the lane's port window back
+  (18.5 ps at its narrowest, from 10.8). Logic power in traffic falls from 75.61 to 69.21 mW (-8.5%) and over the whole run
+  from 36.13 to 34.12 mW (runs 30, 32). Its own checks pass, and sign-off
+  reads SIGNOFF PASS at `crosstalk-1125` and SIGNOFF OPEN at `lane-1125`
+  and `chautauqua-1125` (the lane's mutants, which the top's levels check
+  carries). Every other target of release 1.3 holds at every level and
+  flat, with flat setup down to +1.8 ps.
+  Open, each in `signoff/pending` or below:
+  - Logic power in traffic is 69.21 mW, 91.5% of release 1.3's (goal at
+    most 90%, 68.05 mW), after three attempts (the gates, the ring, the
+    trees; run 32). The crosstalk partition's filters, update path and delay lines
+    compute new values in every traffic cycle, and a DFE ring would take
+    the lane over its utilization.
+  - `lane-1125` catches 25 of 30 mutants (bar 26). Two survivors only open
+    an upper-part gate more often, which changes power and no value at any
+    port; the RTL's definition check catches them in simulation, but the
+    mutants run without assertions and the bench is locked.
+  - The crosstalk partition's narrowest port window is 12.2 ps at
+    `lane1_sample_valid` (goal 15 ps); with the same tree on release 1.3's
+    RTL it was 22.0 ps (runs 31, 32). Only one attempt was made.
+  - Not run yet: the release runs (nothing may be open), the metal-only
+    rehearsal on release 1.4's lane, and `make signoff` of release 1.0
+    (its routed DEFs from this build are run 13's, byte for byte). The
+    views and spare lists of `make handoff-1125` were built from run 32's
+    databases, but release 1.4 is not released.
 
 Power at TT counts each SRAM as the sign-off command counts it: the locked
 figure of the limits (2.0 mW a macro, 2.12 mW in the speed grade) added to
@@ -121,39 +121,40 @@ e132bd3, run 09 on commit 1d3c694, runs 10 and 11 on commits e09224f and
 cases drive every echo tap to both rails. Run 15 repeated the final levels'
 bench, coverage and mutant checks on the layouts of run 13; their other checks
 are run 13's. Run 23 is release 1.0's `make signoff` on a clean checkout of
-a5c6ae8. The commits of runs 16 to 22 are given in the release history.
+a5c6ae8. The commits of runs 16 to 22 are given in the release history. Runs 29 and 30 were made on a rebuild of b57c947 with the traffic window added to its configurations, run 31 on layouts of release 1.3's RTL with release 1.4's clock trees (commit 7de4a92 of the tree work, whose changes are 48121f3 to 7d3e3ac here), and run 32 on the clean build of 7d3e3ac.
 The picture above is `make pictures`' drawing of the routed base top (run 09,
 identical in run 13); the routed lanes and the crosstalk partition are beside
 the run records.
 
-| Target (specification) | Limit | Base revision | Final revision | Release 1.3, 1,125 MHz (run in brackets) | Run (release 1.0) |
+| Target (specification) | Limit | Base revision | Final revision | Release 1.4, 1,125 MHz (run 32) | Run (release 1.0) |
 |---|---|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | lane +0.1 ps (a budgeted port path), crosstalk +1.4 ps, top's own +53.8 ps; flat +23.7 ps (26) | 13 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | lane +7.3 ps, crosstalk +3.1 ps, top's own +13.2 ps; flat +12.6 ps (26) | 13 |
-| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | setup +2.28 ns or more (26) | 13 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | met at every level; narrowest window of setup and hold 10.8 ps (lane) and 12.7 ps (crosstalk), at least 10 ps; LMS accumulators +37.0 ps or more in the partitions' runs (26) | 13 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (26) | 13 |
-| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | +321.9 ps (26) | 13 |
-| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 3 cycles (26) | 13 |
-| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 55.1% at the floorplan (target 54% within 3 points); 62.9% placed (26) | 12, 13 |
-| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 51.8% at the floorplan (target 50% within 3 points) (26) | 13 |
-| Channels between partitions | <= 12 um | 10.8 um | the same | 10.82 um (26) | 13 |
-| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | the same (26) | 13 |
-| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | lane 28.6%, crosstalk 29.3%, top 11.9% (26) | 13 |
-| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | lane 0.69%, crosstalk 0.17%, top 0.36%; worst rail sum 1.03% (26) | 13 |
-| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 21,726, crosstalk 47,356, top 7,174 placed (26) | 13 |
-| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | no edge over its adjusted capacity at any level (26) | 12, 13 |
-| Spare cells (release 1.2) | every cell within 20 um of a complete cluster | none | none | every cell within 20 um; 304, 608, 660 spare cells; spare flops on free-running leaves; every `cfg_clk` register within 20 um of a `cfg_clk` spare flop (26) | - |
-| Logic power at TT on `echo_workload` (release 1.3) | at most 90% of release 1.2's (the top's power less the four SRAMs' counted power) | - | - | 36.13 mW, 80.7% of release 1.2's 44.75 mW (24, 26) | - |
-| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lines 100%, branches 99.4%, 98.4%, 99.7% (26) | 13, 15 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | lane 27/18, crosstalk 26/16, top 29/18 (26) | 12, 13, 15 |
-| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (26) | 13 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through in simulation (26) | 13 |
-| Reset | no control output unknown after reset | none at any level | none | none at any level (26) | 13 |
-| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's outline, pins and pin order at every level, 0 changes (26) | 13 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (26) | 13 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (26) | 13 |
-| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | PASS, PASS, PASS (26) | 14 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | lane +3.4 ps, crosstalk +3.1 ps, top's own +20.8 ps; flat +1.8 ps at `u_lane3`'s ADC port registers (32) | 13 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | lane +13.6 ps, crosstalk +5.5 ps, top's own +12.5 ps; flat +12.8 ps (32) | 13 |
+| Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | setup +2.28 ns or more (32) | 13 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | met at every level; narrowest window of setup and hold 18.5 ps (lane) and 12.2 ps (crosstalk, under the 15 ps goal of release 1.4); port skew 19.6 and 4.9 ps; LMS accumulators +31.5 ps (lane) and +32.3 ps (crosstalk) or more in the partitions' runs (32) | 13 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (32) | 13 |
+| DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | +334.4 ps (32) | 13 |
+| Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 3 cycles (32) | 13 |
+| Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 56.9% at the floorplan (target 54% within 3 points); 64.4% placed (32) | 12, 13 |
+| Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 51.7% at the floorplan (target 50% within 3 points) (32) | 13 |
+| Channels between partitions | <= 12 um | 10.8 um | the same | 10.82 um (32) | 13 |
+| Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | the same (32) | 13 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | lane 23.4%, crosstalk 33.6%, top 16.3% (32) | 13 |
+| Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | lane 0.69%, crosstalk 0.20%, top 0.48%; worst rail sum 1.14% (lane VSS), at traffic power (32) | 13 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 22,397, crosstalk 47,839, top 7,575 placed (32) | 13 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | no edge over its adjusted capacity at any level (32) | 12, 13 |
+| Spare cells (release 1.2) | every cell within 20 um of a complete cluster | none | none | every cell within 20 um; spare flops on free-running leaves; every `cfg_clk` register within 20 um of a `cfg_clk` spare flop (32) | - |
+| Logic power in traffic at TT (release 1.4) | at most 90% of release 1.3's 75.61 mW, both from sign-off runs in the traffic window | - | - | 69.21 mW, 91.5% of release 1.3's (open, three attempts) (30, 32) | - |
+| Logic power over the whole run (release 1.4) | no higher than release 1.3's 36.13 mW | - | - | 34.12 mW (32) | - |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lines 100%, branches 99.5%, 98.7%, 99.7% (32) | 13, 15 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | lane 25/18 (open, two power-only survivors), crosstalk 26/14, top 28/14 (32) | 12, 13, 15 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (32) | 13 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through in simulation (32) | 13 |
+| Reset | no control output unknown after reset | none at any level | none | none at any level (32) | 13 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's outline, pins and pin order at every level, 0 changes (32) | 13 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (32) | 13 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | OPEN (lane mutants), PASS, OPEN (its lanes' run is open) (32) | 13 |
+| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | not run: an open item fails the release bars | 14 |
 
 Open items, and what was noticed and left alone:
 
@@ -169,39 +170,44 @@ Open items, and what was noticed and left alone:
 - A DFE rail constant wrong in its lowest bit shows only in a DFE tap whose
   last update clipped, and `enable_timing` passes an enable that lets updates
   through for less than about 20 cycles after the write's response (run 20).
-- Release 1.3's cut comes from the 69% of the workload run in which no
-  valid ADC word arrives (the configuration before it); while words arrive
-  the new gates stay open and logic power is release 1.2's plus about
-  0.16 mW of counters and enables (runs 25, 26; review case P6).
-- The new gates clock later than the free-running port registers, so the
-  partitions' port windows narrowed to 10.8 ps (lane) and 12.7 ps
-  (crosstalk) from 19.7 and 19.9 ps, and the partitions' worst setup is
-  +0.1 and +1.4 ps on budgeted port paths. Flat timing grew to +23.7 ps
-  (run 26).
-- `crosstalk-1125` catches exactly 26 of 30 mutants. One survivor is a
-  constant of `line_hold` that only keeps a gate open longer, which no test
-  at the ports can see and the command's proof did not decide. The lane's
-  and the top's control survivors 102 (a coefficient or tap steadiness
-  term) show only with a constant non-zero input word while taps adapt,
-  which no released case drives (run 26).
+- Release 1.4's logic power in traffic stays over 90% of release 1.3's
+  after three attempts, and the crosstalk partition's narrowest port window
+  is 12.2 ps at `lane1_sample_valid` against the 15 ps goal; it kept
+  22.0 ps with the same tree on release 1.3's RTL (runs 31, 32). The top's
+  clock taps were not balanced again for the partitions' earlier trees,
+  and flat setup is +1.8 ps at `u_lane3`'s ADC port registers (run 32).
+- `lane-1125` catches 25 of 30 mutants: the two `carry_reach` survivors
+  open an upper-part gate more often, which loads the value the register
+  holds, so only power changes. The RTL checks the gate against its
+  definition, but the mutants are simulated from a netlist without the
+  RTL's assertions (run 32).
+- The FFE's ring holds older words than a shift line for 16 edges after
+  reset. No update reads them then, and the regressors are checked against
+  a shift line at every update; no case updates that early (review T7).
+- `crosstalk-1125` catches exactly 26 of 30 mutants. Its survivors keep a
+  gate open longer or change a reset constant, which no test at the ports
+  can see. The lane's control survivor 109 (a coefficient steadiness term)
+  shows only with a constant non-zero input word while taps adapt, which no
+  released case drives (runs 26, 32).
 - The crosstalk partition needs its own threshold recovery before detailed
   routing (`flow/partition_recover.tcl`): the flow's `RECOVER_POWER` stops on
   a power report that wants one corner, and the layout tool's
   `repair_timing -recover_power` took its swaps back (run 25).
 - The power estimate at global route matched only 57% of the resynthesized
-  lane's pins to the earlier run's activity, so it understated the lane's
-  cut (run 25).
+  lane's pins to the earlier run's activity, so release 1.4's levers were
+  judged on routed `--only power` runs instead (runs 25, 32).
 - In the grade's top the west margin's cells are served by gate-only spare
   groups. The `cfg_clk` spare flop beside the reset synchronizer is added
   after placement, not at the floorplan like the other spares (run 26).
 - The metal-only rehearsal is not released. Coverage and mutants were not
-  run on it (runs 19, 28).
+  run on it, and it has not been made again on release 1.4's lane (runs
+  19, 28).
 - The picture rule's outlines draw nothing, so the spare pictures
   (`runs/*-1125-spares.png`) leave every other cell and wire out instead.
 - Speed grade: flat timing kept +10.9 ps at `u_lane3`'s FFE accumulator in
   release 1.2, which kept +61.7 ps in the lane's own run (review case G1);
-  in release 1.3 the lane's own run keeps +37.0 ps there and flat timing
-  +23.7 ps at its worst. One more LMS stage is the fix held in reserve; no
+  in release 1.4 the lane's own run keeps +31.5 ps there and flat timing
+  +1.8 ps at its worst, on a port path. One more LMS stage is the fix held in reserve; no
   run called for it (runs 17, 22, 26).
 - The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
   budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
@@ -250,6 +256,8 @@ to a cache folder.
 | `make 1125-cases-patch` | writes the grade's new cases from the model into `grade/1125-cases.patch`, which may only add case folders |
 | `make 1125-power-breakdown`, `make 1125-power-breakdown-test` | each grade level's power by unit, threshold class and clock gate, and the logic power, from the sign-off runs in `POWER_SIGNOFF` (default `build/signoff`) into `POWER_OUT` (default `build/1125/power`); the test runs it on a small written run and on broken copies of it, which must fail |
 | `make 1125-global-route`, `make 1125-power-estimate LEVEL=NAME STAGE=5_1_grt`, `make 1125-gate-share` | the grade's partitions to global route, a partition's power at TT on the workload from a database before detailed routing (activity by pin name from an earlier sign-off run, `POWER_CORNER=fast` for leakage at FF), and the clock gates' open shares from the workload's bench run |
+| `make 1125-traffic-span`, `make 1125-traffic-window`, `make 1125-traffic-window-test` | the traffic window read from the workload's bench run and checked against the grade configurations, the valid duty inside it on each level's sign-off activity (at least 0.99), and the check on a written run and a window from zero, which must fail |
+| `make 1125-power-whole`, `make 1125-held-values` | the whole-run configurations' `--only power` runs in `build/power-whole` and the logic power summed from them; the held-value, ring and carry reach assertions shown failing on mutants (part of `make 1125-checks`) |
 | `make 1125-spares`, `make 1125-negative-rail`, `make 1125-gate-enable-timing` | the spares' reach, counts and lists at every level (with a lane missing a cluster and a spare flop moved behind a clock gate, which must fail), the negative-rail constant mutants, and every clock gate's enable slack at SS, all part of `make 1125-checks` |
 | `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of release 1.3's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |

@@ -86,7 +86,8 @@ Its port                           upstream     upstream   upstream   upstream
 Worst setup at SS (ps)             +0.1         +0.3       +0.3       +2.2
 Worst hold, any corner (ps)        +7.3         +10.8      +5.4       +5.2
 LMS accumulators, worst (ps)       +37.0        +47.1      +39.5      +34.1
-Mean clock arrival SS / FF (ps)    242.2/127.9  205.7/109.2 206.4/109.6 205.7/109.2
+Mean clock arrival at SS (ps)      242.2        205.7      206.4      205.7
+Mean clock arrival at FF (ps)      127.9        109.2      109.6      109.2
 Clock skew / port skew (ps)        10.4 / 5.1   22.2/11.2  39.2/24.8  35.5/22.2
 Clock slew at TT (ps)              38.4         41.3       41.6       41.8
 SLVT share                         28.6%        28.8%      27.4%      27.0%
@@ -133,12 +134,14 @@ Clock buffers                  160            116            268               2
 Summed drive                   x1531          x937           x2195             x1703
 ``BUFx12`` and larger          73             28             69                61
 ``BUFx24``                     6              1              14                1
-Hold buffers (SLVT among them) 1063 (63)      949 (29)       1047 (0)          991 (0)
+Hold buffers (SLVT of them)    1063 (63)      949 (29)       1047 (0)          991 (0)
 =============================  =============  =============  ================  ================
 
 The lane's tree has 9 port leaf copies and its SRAM leaf among its 116
-buffers. Fewer and smaller clock buffers should lower the clock tree's
-power, but no power run was made on these layouts.
+buffers. Fewer and smaller clock buffers lower the clock tree's power: in
+traffic ``--only power`` runs on these layouts the lane fell from 20.701 to
+20.265 mW and the crosstalk partition from 24.047 to 23.756 mW (clock power
+1.904 to 1.572 and 2.963 to 2.690 mW).
 
 Not checked
 -----------

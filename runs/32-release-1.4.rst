@@ -46,8 +46,8 @@ run failed on its mutants alone (25 of 30), which now stand in
 .. code-block:: text
 
    SIGNOFF OPEN lane-1125 (not signed off): 28 passed; open: mutants
-SIGNOFF PASS crosstalk-1125: 28 passed
-SIGNOFF OPEN chautauqua-1125 (not signed off): 29 passed; open: levels
+   SIGNOFF PASS crosstalk-1125: 28 passed
+   SIGNOFF OPEN chautauqua-1125 (not signed off): 29 passed; open: levels
 
 Levers and their shares
 -----------------------
@@ -106,14 +106,14 @@ Lane: FFE                  2.653          2.254
 Lane: DFE and slicer       1.718          1.697
 Lane: echo canceller       1.529          1.552
 Lane: clock tree buffers   1.879          1.465
-Lane: repair and hold      1.028          0.952
+Lane: repair, hold         1.028          0.952
 Lane: clock gates          0.027          0.084
 Lane: all logic            12.385         10.971
 Crosstalk: filters         9.483          9.445
 Crosstalk: update path     6.276          5.641
 Crosstalk: delay lines     3.389          3.642
 Crosstalk: clock tree      2.834          2.482
-Crosstalk: repair and hold 1.759          1.653
+Crosstalk: repair, hold    1.759          1.653
 Crosstalk: all             24.047         23.248
 Top's own cells            2.023          2.078
 Logic power                75.61          69.21

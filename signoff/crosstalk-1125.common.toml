@@ -71,5 +71,5 @@ workload = "test=echo_workload,revision=final,cases=cases"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_write_data"]
+names = ["reg_write_data[31]", "reg_write_data[30]", "reg_write_data[29]", "reg_write_data[28]", "reg_write_data[27]", "reg_write_data[26]", "reg_write_data[25]", "reg_write_data[24]", "reg_write_data[23]", "reg_write_data[22]", "reg_write_data[21]", "reg_write_data[20]"]
 reason = "no crosstalk register is wider than 20 bits, so write data bits 31:20 are unread"

@@ -104,5 +104,5 @@ workload = "test=echo_workload,revision=final,cases=cases"
 
 [[allow]]
 what = "unread_input"
-names = ["reg_write_data"]
+names = ["reg_write_data[31]", "reg_write_data[30]", "reg_write_data[29]", "reg_write_data[28]", "reg_write_data[27]", "reg_write_data[26]", "reg_write_data[25]", "reg_write_data[24]"]
 reason = "no lane register uses write data bits 31:24"

@@ -92,5 +92,5 @@ needs = ["build/lane/placed.def"]
 
 [[allow]]
 what = "unread_input"
-names = ["upstream_symbol", "reg_write_data"]
+names = ["upstream_symbol", "reg_write_data[31]", "reg_write_data[30]", "reg_write_data[29]", "reg_write_data[28]", "reg_write_data[27]", "reg_write_data[26]", "reg_write_data[25]", "reg_write_data[24]"]
 reason = "the upstream symbols are read only by the final revision's echo canceller, and no lane register uses write data bits 31:24"

@@ -132,11 +132,21 @@ register windows.
      - ``marker_loss``
    * - S3
      - A search that started between the early and the late markers of one
-       period was discarded and repeated without end.
+       period was discarded and repeated without end. With a fill of 24
+       cycles the search after the discard saw the streams only from the
+       269th symbol after the first marker and lost the first codes of the
+       other lanes' next marker whenever ``MARKER_PERIOD`` minus the lead was
+       below 276 (leads 237 to 240 at a period of 512, lead 240 at 513 to
+       515), so the searches went on without end.
      - serious
-     - A search is discarded 240 cycles after its first marker, and
-       ``MARKER_PERIOD`` is at least 512.
-     - ``marker_loss``
+     - A search is discarded 240 cycles after its first marker,
+       ``MARKER_PERIOD`` is at least 512, and the fill is 16 cycles, so the
+       search after a discard sees the other lanes' next marker whole (from
+       the 261st symbol, against 265).
+     - ``marker_loss``; the alignment bench (``make alignment-test``, the
+       restart cases at leads 237 to 240 and periods 512 to 515, and
+       ``make alignment-sweep`` over every lead at periods 512 to 516 and
+       1024)
    * - S4
      - Symbols after an invalid ADC word were decided with bad DFE feedback
        but were not erased.
@@ -187,7 +197,7 @@ and crosstalk latencies and the decision-valid gating held up.
        entries are usable, and the stated worst case of 24 + 240 + 8 = 272
        would overflow.
      - minor
-     - The worst case is 25 + 241 = 266 of 271, which fits. The specification
+     - The worst case is 17 + 241 = 258 of 271, which fits. The specification
        now gives these figures.
      - ``marker_loss`` (leads up to 117), ``overflow``
    * - C4

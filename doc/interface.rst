@@ -412,7 +412,7 @@ Top window
      -
      -
      - 31:16
-     - searches started
+     - searches started, each from its flush cycle on
      - RO
      - 0
    * - 0x020

@@ -433,7 +433,7 @@ registers hold 256 + 16 = 272 symbols, and the packing register up to 7 more.
   entry 0. A flush and a pop in the same cycle give ``deskew_valid`` low.
 - The entry that arrives in the flush cycle becomes entry 0 of the new
   packing. A pop registered 11 edges after the flush edge already returns
-  data, so the top's fill of 24 cycles is safe.
+  data, so the top's fill of 16 cycles is safe.
 - A completed word is dropped when the SRAM holds 32 words, even if a read
   happens in the same cycle. With no pops, the first word is dropped 280
   entries after a flush. While the FIFO is popped, the head prefetch word may
@@ -684,7 +684,7 @@ Top registers
    * - 0x01C
      - ``ALIGN_STATUS``
      - core
-     - [2:0] state (0 idle, 1 flush, 2 fill, 3 search, 4 hold, 5 aligned), [3] aligned, [7:4] missed count, [31:16] searches started (saturating, the search after reset counts)
+     - [2:0] state (0 idle, 1 flush, 2 fill, 3 search, 4 hold, 5 aligned), [3] aligned, [7:4] missed count, [31:16] searches started (saturating, the search after reset counts, and a search counts from its flush cycle on)
      - 0
    * - 0x020
      - ``LEADS``
@@ -717,7 +717,7 @@ With ``align_enable`` set the top runs this sequence, and each lane is popped
 every cycle unless it is being held:
 
 1. Flush: ``deskew_flush`` to all four lanes in one cycle.
-2. Fill: 24 cycles without a pop.
+2. Fill: 16 cycles without a pop.
 3. Search: every lane is popped. The top records the cycle ``t_p`` in which
    each lane's marker arrives, the first for each lane. When 240 cycles have
    passed since the first recorded marker and not all four are recorded, the
@@ -749,9 +749,18 @@ Because every search begins with a flush, the backlog of an earlier hold cannot
 stay in a FIFO. Because a search ends 240 cycles after its first marker, and
 the marker period is at least 512, markers of different periods cannot be
 paired. The lead is at most 240. A lane then holds at most the flush-cycle
-entry and the fill (25) plus 241 cycles without a pop, 266 of its 271 usable
+entry and the fill (17) plus 241 cycles without a pop, 258 of its 271 usable
 entries. Pop to data is a fixed pipeline of three cycles, so the
 leads are exact.
+
+The search after a discard sees the streams from the 261st symbol after the
+first recorded marker: 240 cycles of hold, the flush cycle, and the 20 symbols
+that each lane's FIFO and pop pipeline held behind the stream's head (the fill,
+the flush-cycle entry and three in flight). Every other lane's next marker
+begins at least 512 - 240 - 7 = 265 symbols after that marker, so that search
+records it whole and then the first lane's next marker, at most 240 cycles
+later. A search that starts between the late and the early markers of one
+period therefore aligns after one discard.
 
 ``decoder_valid`` is low in every state but Aligned, and ``decoder_symbols``,
 ``decoder_erasures`` and ``decoder_marker`` are zero whenever it is low.

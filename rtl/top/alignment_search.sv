@@ -17,6 +17,7 @@ module alignment_search (
   output logic [2:0]      state_code,
   output logic            stream_active,  // search, hold or aligned
   output logic            aligned,
+  output logic            aligned_next,   // aligned after this edge
   output logic            aligned_data,   // the stream holds symbols popped while aligned
   output logic            accept,
   output logic [3:0]      underflow,
@@ -32,7 +33,7 @@ module alignment_search (
   localparam int HOLD = 4;
   localparam int ALIGNED = 5;
 
-  localparam logic [7:0] FILL_LAST = 8'd23;
+  localparam logic [7:0] FILL_LAST = 8'd15;
   localparam logic [7:0] SEARCH_WINDOW = 8'd240;
 
   logic [5:0] state;
@@ -42,6 +43,7 @@ module alignment_search (
   assign searching = state[SEARCH] | state[HOLD];
   assign stream_active = searching | state[ALIGNED];
   assign aligned = state[ALIGNED];
+  assign aligned_next = next_state[ALIGNED];
   assign state_code = {state[HOLD] | state[ALIGNED],
                        state[FILL] | state[SEARCH],
                        state[FLUSH] | state[SEARCH] | state[ALIGNED]};
@@ -129,7 +131,7 @@ module alignment_search (
       searches <= 16'd0;
     end else begin
       state <= next_state;
-      if (state[FLUSH] & (searches != 16'hFFFF)) begin
+      if (next_state[FLUSH] & (searches != 16'hFFFF)) begin
         searches <= searches + 16'd1;
       end
     end

@@ -156,6 +156,7 @@ module chautauqua (
   logic [3:0]      missed_limit;
   logic [2:0]      align_state;
   logic            aligned;
+  logic            aligned_next;
   logic [3:0]      missed_count;
   logic [15:0]     searches;
   logic [3:0][7:0] leads;
@@ -237,6 +238,7 @@ module chautauqua (
     .state_code     (align_state),
     .stream_active  (stream_active),
     .aligned        (aligned),
+    .aligned_next   (aligned_next),
     .aligned_data   (aligned_data),
     .accept         (accept),
     .underflow      (underflow),
@@ -248,7 +250,7 @@ module chautauqua (
     .clock            (core_clk),
     .reset            (core_reset),
     .accept           (accept),
-    .aligned          (aligned),
+    .aligned_next     (aligned_next),
     .aligned_data     (aligned_data),
     .marker_period    (marker_period),
     .missed_limit     (missed_limit),

@@ -4,7 +4,7 @@ module framer (
   input  logic            reset,
 
   input  logic            accept,
-  input  logic            aligned,
+  input  logic            aligned_next,
   input  logic            aligned_data,
   input  logic [15:0]     marker_period,
   input  logic [3:0]      missed_limit,
@@ -46,7 +46,7 @@ module framer (
   end
 
   always_ff @(posedge clock) begin
-    if (!aligned) begin
+    if (!aligned_next) begin
       missed_count <= 4'd0;
     end else if (expected) begin
       missed_count <= all_markers ? 4'd0 : missed_count + 4'd1;

@@ -4,6 +4,7 @@ include flow/flow.mk
 include tools/tools.mk
 include eco/final.mk
 include grade/1125.mk
+include scripts/alignment.mk
 include eco/metal.mk
 include scripts/ci.mk
 include scripts/checks.mk

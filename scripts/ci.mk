@@ -3,7 +3,7 @@ CI_OUT      = $(BUILD)/ci
 CI_FUNCTION = lock,design,bench,mutants,coverage
 
 ci: $(addprefix ci-function-,$(LEVELS)) ci-function-final ci-function-1125 $(addprefix ci-early-,$(LEVELS)) ci-floorplan \
-  ci-spares 1125-power-breakdown-test 1125-traffic-window-test
+  ci-spares 1125-power-breakdown-test 1125-traffic-window-test alignment-test alignment-test-final alignment-test-1125
 
 # function checks on the RTL
 ci-function-%:

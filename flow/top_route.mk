@@ -12,8 +12,11 @@ TOP_CLOCK_SCRIPTS = flow/route.mk flow/clock_tree_prepare.tcl flow/clock_tree_re
 TOP_ROUTE_SCRIPTS = flow/$(TOP)/global_route.tcl
 
 # $(call top_layout,ORFS TARGETS[,CONFIGURATION])
+# The layout reads the level's own layout constraints where they exist.
+TOP_LAYOUT_SDC = $(or $(wildcard $(SDC_DIR)/$(TOP).layout.sdc),$($(TOP)_SDC))
+
 top_layout = $(call layout,$(TOP),$1,$2,WORK_HOME=$(abspath $(TOP_ROUTED)/orfs) PARTITION_VIEWS=views \
-  CTS_ARGS="$(TOP_CLOCK_TREE_OPTIONS)" TIMING_SDC=$(abspath $($(TOP)_SDC)))
+  CTS_ARGS="$(TOP_CLOCK_TREE_OPTIONS)" SDC_FILE=$(abspath $(TOP_LAYOUT_SDC)) TIMING_SDC=$(abspath $(TOP_LAYOUT_SDC)))
 
 # $(call top_script,SCRIPT,LOG,SETTINGS) runs one of the flow's scripts on the routed top
 top_script = $(call layout_script,$(TOP),$1,$2,RESULTS=$(abspath $(TOP_RESULTS)) \
@@ -23,7 +26,7 @@ top_script = $(call layout_script,$(TOP),$1,$2,RESULTS=$(abspath $(TOP_RESULTS))
 # The partitions' views are judged by content, so a view written again
 # unchanged lays out nothing anew.
 $(TOP_ROUTED)/stamps/floorplan: $(BUILD)/$(TOP)/synth.v FORCE | $(ROUTED_PARTITION_VIEWS)
-	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS) $($(TOP)_LAYOUT_FILES),$(DONT_USE)$(if $($(TOP)_LAYOUT_SETTINGS), $($(TOP)_LAYOUT_SETTINGS)))
+	$(call stamp,$@,$(BUILD)/$(TOP)/synth.v $($(TOP)_SDC) $(filter-out $($(TOP)_SDC),$(TOP_LAYOUT_SDC)) $(FLOORPLAN_SCRIPTS) $(filter-out $(TOP_CLOCK_SCRIPTS) $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP)/*)) $(ROUTED_PARTITION_VIEWS) $($(TOP)_LAYOUT_FILES),$(DONT_USE)$(if $($(TOP)_LAYOUT_SETTINGS), $($(TOP)_LAYOUT_SETTINGS)))
 
 $(TOP_ROUTED)/floorplan.done: $(TOP_ROUTED)/stamps/floorplan
 	$(call top_layout,do-yosys)

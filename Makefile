@@ -11,6 +11,7 @@ include scripts/checks.mk
 -include flow/top_route.mk
 include scripts/signoff.mk
 include scripts/handoff.mk
+include flow/crossings.mk
 
 .PHONY: all synth floorplan place defs abstracts picture ci clean FORCE
 all: place defs picture

@@ -270,10 +270,10 @@ register addresses, the ports and ``crosstalk_freeze`` held up.
        0.9 lu rms at the slicer. At 1.0 lu rms and above the taps settle at
        a false equilibrium.
      - serious
-     - The specification and the integration notes state the limit (0.8 lu
-       rms from zero taps) and that a larger echo needs starting taps written
-       by the host, which ``ECHO_TAP`` allows at any time. No training mode was
-       added.
+     - The specification and the integration notes state the limit (0.7 lu
+       rms from zero taps; near 0.8 lu rms some echo shapes are not acquired)
+       and that a larger echo needs starting taps written by the host, which
+       ``ECHO_TAP`` allows at any time. No training mode was added.
      - ``echo_host`` (host-written taps), ``echo_on`` (0.5 lu rms from zero)
    * - E4
      - After a rise of ``upstream_mode``, symbols r to r+22 carry the full

@@ -74,7 +74,7 @@ Revisions
 
 In the final revision every symbol presented while ``upstream_mode`` is high
 must be one that the transmitter sends, and the echo at the slicer must stay
-below about 0.8 lu rms unless the host loads starting echo taps.
+below 0.7 lu rms unless the host loads starting echo taps.
 
 Port budgets inside the block
 -----------------------------

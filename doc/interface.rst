@@ -189,7 +189,7 @@ one symbol, so a gap on one pair does not shift it against the others.
 reaches lane ``p`` in both revisions, and only the final revision's echo
 canceller uses it. In the final revision every symbol presented while
 ``upstream_mode`` is high must be one that the transmitter sends, and the
-echo at the slicer must stay below about 0.8 lu rms unless the host loads
+echo at the slicer must stay below 0.7 lu rms unless the host loads
 starting echo taps. The symbols around each change of ``upstream_mode`` are
 erased (see the specification, Final revision).
 
@@ -295,6 +295,8 @@ The slave handles one access at a time:
 - A write response is given after the register holds the new value, so a
   read accepted after it returns that value. Responses come in the order of
   acceptance.
+- Every access that no ``cfg_rst_n`` interrupts is answered within 16 core
+  cycles of its acceptance.
 - Reads have no side effects.
 
 .. list-table::
@@ -405,7 +407,7 @@ Top window
      -
      -
      - 7:4
-     - missed count
+     - missed count, zero in every state but aligned
      - RO
      - 0
    * -
@@ -658,7 +660,9 @@ domain always sees it.
      - the AXI4-Lite slave, the bridge, ``ID`` and ``RESET_STATUS``
      - ``decoder_valid`` low. No AXI4-Lite access to a core window is
        accepted, while ``ID`` and ``RESET_STATUS`` are still answered
-       (``RESET_STATUS`` reads 0b11). ADC and upstream words are not taken.
+       (``RESET_STATUS`` reads 0b11). In window 0 only ``ID`` and
+       ``RESET_STATUS`` are answered, and every other address, used or not,
+       is held off like a core window. ADC and upstream words are not taken.
      - The top's core logic leaves reset on the second ``core_clk`` edge
        after ``core_rst_n`` is sampled high, the lanes and the crosstalk
        partition on the fourth. The slave takes new accesses from the first
@@ -707,8 +711,10 @@ Requests that meet
      - No access to a core window is accepted while the core is in reset. An
        access to a core window that was accepted before the bridge saw the reset ends
        with SLVERR (read data zero), whether or not it had reached the
-       register-bus master, and a write of it may be lost. An access to
-       ``ID`` or ``RESET_STATUS`` completes normally.
+       register-bus master, and a write of it may be lost. An access whose
+       handshake falls on the ``cfg_clk`` edge at which the bridge first sees
+       the reset counts as accepted before it, and ends with SLVERR. An
+       access to ``ID`` or ``RESET_STATUS`` completes normally.
    * - An AXI4-Lite access and a cfg reset
      - The outstanding access is abandoned and gets no response. If it had
        already been passed to the core it finishes there, so a write takes
@@ -727,6 +733,8 @@ Requests that meet
    * - A write of 1 to a W1C bit in the cycle of a new event for that bit
      - The event wins and the bit stays set. This holds for ``STATUS``
        overflow and underflow, ``FIFO_EVENTS`` and ``RESET_STATUS`` bit 0.
+       ``RESET_STATUS`` bit 0 is set in every cycle of a core reset, so a
+       clear written during the reset leaves it set.
    * - A write of ``MARKER_PERIOD`` while aligned
      - The framer loads the period when it starts counting towards the next
        expected marker, at the accepted marker and at each expected marker.

@@ -274,8 +274,9 @@ Error monitor
 ~~~~~~~~~~~~~
 
 The monitor counts valid symbols (``dv[k]`` high) and sums ``|e[k]|`` (0 to 32)
-over windows of ``2^MONITOR_WINDOW`` valid symbols. At the end of each window,
-with ``S`` the window's sum:
+over windows of ``2^MONITOR_WINDOW`` valid symbols. A window whose count
+already reaches a smaller ``MONITOR_WINDOW`` ends at the next valid symbol.
+At the end of each window, with ``S`` the window's sum:
 
 - when frozen, the taps are released if ``S > MONITOR_HIGH``;
 - when not frozen, the taps are frozen if ``S < MONITOR_LOW``;
@@ -684,7 +685,7 @@ Top registers
    * - 0x01C
      - ``ALIGN_STATUS``
      - core
-     - [2:0] state (0 idle, 1 flush, 2 fill, 3 search, 4 hold, 5 aligned), [3] aligned, [7:4] missed count, [31:16] searches started (saturating, the search after reset counts, and a search counts from its flush cycle on)
+     - [2:0] state (0 idle, 1 flush, 2 fill, 3 search, 4 hold, 5 aligned), [3] aligned, [7:4] missed count (zero in every state but aligned), [31:16] searches started (saturating, the search after reset counts, and a search counts from its flush cycle on)
      - 0
    * - 0x020
      - ``LEADS``
@@ -772,15 +773,18 @@ keeps the values of the last accepted search. Neither flush nor fill pops a
 lane, so a flush never records an underflow. The symbol at which a
 new search is decided (the eighth symbol of the expected marker that reaches
 ``MISSED_LIMIT``) is still output, and ``decoder_valid`` is low from the next
-cycle. In steady traffic it is high every cycle, so one symbol per pair per
-cycle reaches the decoder. The throughput figure ``symbols_per_pair_per_cycle``
+cycle. That search sees every lane's symbols from the 24th after the eighth
+symbol of the missed marker on the lane whose lead is 0. In steady traffic
+``decoder_valid`` is high every cycle, so one symbol per pair per cycle
+reaches the decoder. The throughput figure ``symbols_per_pair_per_cycle``
 is the count of ``decoder_valid`` cycles divided by N, over the N cycles that
 follow the first ``decoder_marker``, with every ADC valid high throughout. The
 specification's minimum is 1.0.
 
 With ``align_enable`` clear the top neither pops nor flushes the lanes and
-``decoder_valid`` stays low, so the FIFOs fill and overflow. Setting it again
-starts a new search at step 1.
+``decoder_valid`` stays low, so the FIFOs fill and overflow. A write that sets
+``align_enable`` after it was clear starts a new search at step 1, and a write
+that leaves it set starts none.
 
 Clock gating, scan and wrappers
 -------------------------------
@@ -854,9 +858,9 @@ a 0.5 lu rms echo falls below 0.05 lu in about 6,000 symbols and leaves about
 0.025 lu.
 
 The taps learn from the sliced error, which wraps at 1 lu. From zero taps
-they acquire an echo of up to about 0.8 lu rms at the slicer. A larger echo
-needs starting taps written by the host, since ``ECHO_TAP`` is writable at any
-time.
+they acquire an echo of up to 0.7 lu rms at the slicer; near 0.8 lu rms some
+echo shapes are not acquired. A larger echo needs starting taps written by
+the host, since ``ECHO_TAP`` is writable at any time.
 
 Host access
 ~~~~~~~~~~~

@@ -19,6 +19,16 @@ module alignment_tb;
   localparam int FLUSH_TARGET = 6;
   localparam int FLUSH_MINIMUM = 4;      // flush reads without which a case cannot decide
   localparam int CASE_CYCLES = 60000;    // watchdog allowance of one case
+  localparam int SEARCH_WINDOW = 240;
+
+  // FIRST WORDS SEEN BY A NEW SEARCH
+  // In ADC words after the eighth symbol of the first recorded marker of a
+  // discarded search, and after that of the missed marker on the lane whose
+  // lead is 0.
+  localparam int FIRST_AFTER_DISCARD = 261;
+  localparam int FIRST_AFTER_MISSED = 24;
+  localparam int BOUNDARY_PERIOD = 1024;
+  localparam int CAPTURED_WORDS = 16;    // aligned words checked after a boundary case's search
 
   // TOP REGISTERS
   localparam logic [11:0] TOP_CONTROL = 12'h010;
@@ -46,6 +56,8 @@ module alignment_tb;
   localparam int KIND_RESTART = 0;       // restart, then alignment with the expected leads
   localparam int KIND_DISCARDS = 1;      // every search discarded, flush reads aimed from the markers sent
   localparam int KIND_MISSED = 2;        // markers left out while aligned, flush reads aimed from decoder_marker
+  localparam int KIND_AFTER_DISCARD = 3;  // added markers at the first word seen after a discard
+  localparam int KIND_AFTER_MISSED = 4;   // added markers at the first word seen after a missed marker
 
   typedef struct {
     string name;
@@ -54,7 +66,13 @@ module alignment_tb;
     int skew [4];
     int restart_offset;   // core cycles after the earliest marker has passed its ADC port
     int searches;         // searches from the restart to alignment, or 0 for up to three
+    int placed;           // boundary cases: added markers start this many words after the first word seen
   } case_t;
+
+  typedef struct {
+    int pair;
+    int first;            // ADC word of the first symbol
+  } added_marker_t;
 
   // DUT PORTS
   logic core_clk;
@@ -144,6 +162,7 @@ module alignment_tb;
   int marker_period;
   int skew [4];
   int marker_gap;        // when above zero, every marker_gap-th period carries no marker
+  added_marker_t added_markers [$];
   bit stream_on;
   int stream_word;       // next word to drive
   int stream_origin;     // core cycle whose rising edge registers word 0
@@ -161,6 +180,13 @@ module alignment_tb;
   int markers_seen;
   int last_marker_cycle;
   logic [20:0] word_buffer [BUFFER_DEPTH];
+  int capture_segment;   // when above zero, this segment's first words are kept unchecked
+  int captured_words;
+  logic [20:0] captured [CAPTURED_WORDS];
+
+  // BOUNDARY STATE
+  int boundary_shift;    // moves both first words seen and the markers placed at them
+  int recorded_end [4];  // ADC word of the eighth symbol that the search records
 
   // ALIGN_STATUS CHECK STATE
   bit status_seen;
@@ -239,15 +265,24 @@ module alignment_tb;
     return index - marker_period * floor_divide(index, marker_period);
   endfunction
 
-  function automatic bit marker_slot(input int index);
-    return marker_sent(floor_divide(index, marker_period)) && marker_position(index) < 8;
+  // position in a periodic or added marker, or -1
+  function automatic int marker_offset(input int pair, input int index);
+    int word;
+    if (marker_sent(floor_divide(index, marker_period)) && marker_position(index) < 8) return marker_position(index);
+    word = index + skew[pair];
+    foreach (added_markers[i])
+      if (added_markers[i].pair == pair && word >= added_markers[i].first && word < added_markers[i].first + 8)
+        return word - added_markers[i].first;
+    return -1;
   endfunction
 
   function automatic logic [3:0] sent_code(input int pair, input int index);
     logic [3:0] code;
-    if (marker_slot(index)) return (marker_position(index) % 2 == 0) ? 4'd0 : 4'd15;
+    int offset;
+    offset = marker_offset(pair, index);
+    if (offset >= 0) return (offset % 2 == 0) ? 4'd0 : 4'd15;
     code = hash_code(pair, index);
-    if (code == 4'd15 && !marker_slot(index - 1) && hash_code(pair, index - 1) == 4'd0) code = 4'd14;
+    if (code == 4'd15 && marker_offset(pair, index - 1) < 0 && hash_code(pair, index - 1) == 4'd0) code = 4'd14;
     return code;
   endfunction
 
@@ -344,7 +379,9 @@ module alignment_tb;
         report_error("decoder_valid unknown");
       end else if (!decoder_valid) begin
         if (word !== 21'h0) report_error($sformatf("decoder outputs %06h with decoder_valid low", word));
-        if (segment_open) begin
+        if (segment_open && capture_segment > 0 && segments_started >= capture_segment) begin
+          segment_open = 1'b0;
+        end else if (segment_open) begin
           if (!falls_allowed)
             report_error($sformatf("decoder_valid fell after %0d words of segment %0d", segment_words, segments_started));
           else if (!index_known || marker_position(segment_index) != 7 ||
@@ -364,7 +401,13 @@ module alignment_tb;
           markers_seen++;
           last_marker_cycle = core_cycle;
         end
-        if (index_known) begin
+        if (capture_segment > 0 && segments_started >= capture_segment) begin
+          if (segments_started == capture_segment && segment_words < CAPTURED_WORDS) begin
+            captured[segment_words] = word;
+            captured_words = segment_words + 1;
+          end
+          segment_words++;
+        end else if (index_known) begin
           segment_index++;
           check_word(word, segment_index, segment_words);
           segment_words++;
@@ -654,6 +697,7 @@ module alignment_tb;
   endfunction
 
   task automatic begin_case(input case_t test, input int missed_limit, input int gap);
+    int first_end;
     case_name = test.name;
     case_errors = 0;
     marker_period = test.period;
@@ -668,8 +712,11 @@ module alignment_tb;
     configure(test.period, missed_limit);
     wait_cycles(IDLE_WORDS);
 
-    // period 1's earliest marker reaches its port SETTLE_WORDS after the stream starts
-    start_stream(marker_period + 7 + skew[earliest_pair()] - SETTLE_WORDS);
+    // period 1's earliest marker, or an earlier added one, reaches its port
+    // SETTLE_WORDS after the stream starts
+    first_end = marker_period + 7 + skew[earliest_pair()];
+    foreach (added_markers[i]) if (added_markers[i].first + 7 < first_end) first_end = added_markers[i].first + 7;
+    start_stream(first_end - SETTLE_WORDS);
   endtask
 
   task automatic restart_search(input case_t test, output int count);
@@ -693,6 +740,9 @@ module alignment_tb;
   task automatic end_case();
     stream_on = 1'b0;
     monitor_on = 1'b0;
+    added_markers.delete();
+    capture_segment = 0;
+    captured_words = 0;
     total_flush_reads += flush_reads;
     $display("CASE %s %s: %0d words checked, %0d decoder_marker, %0d ALIGN_STATUS reads, %0d in a flush cycle",
              case_name, (case_errors == 0) ? "pass" : "FAIL", checked_words, markers_seen, status_reads, flush_reads);
@@ -786,6 +836,158 @@ module alignment_tb;
     end_case();
   endtask
 
+  // BOUNDARY CASES
+  // The words that a new search sees begin with the entry that its flush
+  // keeps. Markers are added on some lanes at the first of those words, or
+  // one word earlier so that the flush takes their first code. LEADS and the
+  // first aligned words then show which marker each lane recorded.
+  function automatic void add_marker(input int pair, input int first);
+    added_marker_t marker;
+    marker.pair = pair;
+    marker.first = first;
+    added_markers.push_back(marker);
+  endfunction
+
+  // eighth symbol of the first whole marker on a pair from first_word on
+  function automatic int marker_end_from(input int pair, input int first_word);
+    int period_number;
+    int marker_end;
+    period_number = floor_divide(first_word - skew[pair] + marker_period - 1, marker_period);
+    while (!marker_sent(period_number)) period_number++;
+    marker_end = period_number * marker_period + skew[pair] + 7;
+    foreach (added_markers[i])
+      if (added_markers[i].pair == pair && added_markers[i].first >= first_word && added_markers[i].first + 7 < marker_end)
+        marker_end = added_markers[i].first + 7;
+    return marker_end;
+  endfunction
+
+  function automatic logic [31:0] boundary_leads(input int first_word);
+    int earliest;
+    int latest;
+    logic [31:0] leads;
+    for (int pair = 0; pair < 4; pair++) recorded_end[pair] = marker_end_from(pair, first_word);
+    earliest = recorded_end[0];
+    latest = recorded_end[0];
+    for (int pair = 1; pair < 4; pair++) begin
+      if (recorded_end[pair] < earliest) earliest = recorded_end[pair];
+      if (recorded_end[pair] > latest) latest = recorded_end[pair];
+    end
+    if (latest - earliest > SEARCH_WINDOW)
+      report_error($sformatf("the markers from word %0d span %0d words, so the case has no accepted search", first_word,
+                             latest - earliest));
+    for (int pair = 0; pair < 4; pair++) leads[8 * pair +: 8] = 8'(latest - recorded_end[pair]);
+    return leads;
+  endfunction
+
+  // The search that sees the streams from first_word, distance words after
+  // the reference, is the searches-th from the restart and is accepted. Each
+  // lane's aligned stream starts after the marker that it recorded.
+  task automatic check_boundary_search(input case_t test, input int reference, input int distance,
+                                       input int first_count, input int searches);
+    logic [31:0] leads;
+    logic [31:0] value;
+    logic [15:0] expected_symbols;
+    int first_word;
+    int start;
+    int limit;
+    first_word = reference + distance;
+    leads = boundary_leads(first_word);
+    limit = core_cycle + 2 * marker_period;
+    while (captured_words < CAPTURED_WORDS && !(segments_started == capture_segment && !segment_open) &&
+           core_cycle < limit)
+      read_status(KIND_RESTART, 1'b0);
+    if (captured_words < CAPTURED_WORDS) begin
+      if (segments_started < capture_segment)
+        report_error($sformatf("decoder_valid did not rise for the search that sees from word %0d", first_word));
+      else
+        report_error($sformatf("decoder_valid fell after %0d words", captured_words));
+      return;
+    end
+
+    axi_read(TOP_ALIGN_STATUS, value, start);
+    check_status(value, start);
+    if (int'(value[2:0]) != STATE_ALIGNED)
+      report_error($sformatf("ALIGN_STATUS %08h with decoder_valid high", value));
+    if (int'(value[31:16]) - first_count + 1 != searches)
+      report_error($sformatf("%0d searches from the restart to alignment, expected %0d", int'(value[31:16]) - first_count + 1,
+                             searches));
+    axi_read(TOP_LEADS, value, start);
+    $display("NOTE %s: LEADS %08h, markers recorded from word %0d ending at words %0d %0d %0d %0d", case_name, value,
+             first_word, recorded_end[0], recorded_end[1], recorded_end[2], recorded_end[3]);
+    if (value !== leads)
+      report_error($sformatf("LEADS %08h, expected %08h if the search sees from word %0d, %0d after word %0d, and the added markers start at word %0d",
+                             value, leads, first_word, distance, reference, first_word + test.placed));
+
+    for (int position = 0; position < CAPTURED_WORDS; position++) begin
+      for (int pair = 0; pair < 4; pair++)
+        expected_symbols[4 * pair +: 4] = sent_code(pair, recorded_end[pair] + 1 + position - skew[pair]);
+      checked_words++;
+      if (captured[position] !== {5'h0, expected_symbols})
+        report_error($sformatf("aligned word %0d: symbols %04h erasures %h marker %b, expected %04h 0 0 after the markers ending at words %0d %0d %0d %0d",
+                               position, captured[position][15:0], captured[position][19:16], captured[position][20],
+                               expected_symbols, recorded_end[0], recorded_end[1], recorded_end[2], recorded_end[3]));
+    end
+  endtask
+
+  // The restart's search records lane 0's added marker first and lane 2's
+  // 100 cycles later, and none on lanes 1 and 3 within the window, so it is
+  // discarded. Lanes 0, 1 and 2 then get markers at the first word seen.
+  task automatic run_discard_boundary(input case_t test);
+    int first_end;
+    int first_word;
+    int first_count;
+    first_end = test.period + 7 + test.skew[0] - 300;
+    add_marker(0, first_end - 7);
+    add_marker(2, first_end + 100 - 7);
+    first_word = first_end + FIRST_AFTER_DISCARD + boundary_shift;
+    for (int pair = 0; pair < 3; pair++) add_marker(pair, first_word + test.placed);
+    begin_case(test, 0, 0);
+    checked_words = 0;
+    markers_seen = 0;
+    segments_started = 0;
+    falls_allowed = 1'b0;
+    capture_segment = 1;
+    restart_search(test, first_count);
+    check_boundary_search(test, first_end, FIRST_AFTER_DISCARD + boundary_shift, first_count, 2);
+    end_case();
+  endtask
+
+  // Period 3 carries no marker and MISSED_LIMIT is 1, so the alignment of
+  // period 1 ends at the eighth symbol of period 3 on lane 1, whose lead is
+  // 0. Lanes 0 (lead 120) and 1 get markers at the first word seen and later
+  // ones, lanes 2 and 3 one in between.
+  task automatic run_missed_boundary(input case_t test);
+    int missed_end;
+    int first_word;
+    int first_count;
+    int limit;
+    logic [31:0] value;
+    int start;
+    missed_end = 3 * test.period + 7 + test.skew[1];
+    first_word = missed_end + FIRST_AFTER_MISSED + boundary_shift;
+    add_marker(0, first_word + test.placed);
+    add_marker(1, first_word + test.placed);
+    add_marker(2, first_word + 40);
+    add_marker(3, first_word + 80);
+    add_marker(0, first_word + 120);
+    add_marker(1, first_word + 160);
+    begin_case(test, 1, 4);
+    checked_words = 0;
+    markers_seen = 0;
+    segments_started = 0;
+    falls_allowed = 1'b1;
+    capture_segment = 2;
+    restart_search(test, first_count);
+
+    limit = core_cycle + 2 * marker_period;
+    while (markers_seen == 0 && core_cycle < limit) read_status(KIND_MISSED, 1'b0);
+    if (markers_seen == 0) report_error("no decoder_marker before the marker left out");
+    axi_read(TOP_LEADS, value, start);
+    if (value !== expected_leads()) report_error($sformatf("LEADS %08h, expected %08h", value, expected_leads()));
+    check_boundary_search(test, missed_end, FIRST_AFTER_MISSED + boundary_shift, first_count, 2);
+    end_case();
+  endtask
+
   // CASE LISTS
   function automatic case_t make_case(input string name, input int kind, input int period, input int skew0,
                                       input int skew1, input int skew2, input int skew3, input int restart_offset,
@@ -800,6 +1002,26 @@ module alignment_tb;
     test.skew[3] = skew3;
     test.restart_offset = restart_offset;
     test.searches = searches;
+    test.placed = 0;
+    return test;
+  endfunction
+
+  // Both boundaries on pair skews 0, 120, 40 and 80. The restart lands 100
+  // words ahead of the first marker that the case wants recorded.
+  function automatic case_t make_boundary_case(input int kind, input int placed);
+    case_t test;
+    string name;
+    int distance;
+    if (kind == KIND_AFTER_DISCARD) begin
+      name = "after_discard";
+      distance = FIRST_AFTER_DISCARD;
+    end else begin
+      name = "after_missed";
+      distance = FIRST_AFTER_MISSED;
+    end
+    name = $sformatf("%s_%s_%0d", name, (placed == 0) ? "seen" : "flushed", distance + boundary_shift + placed);
+    test = make_case(name, kind, BOUNDARY_PERIOD, 0, 120, 40, 80, (kind == KIND_AFTER_DISCARD) ? -400 : -100, 2);
+    test.placed = placed;
     return test;
   endfunction
 
@@ -825,6 +1047,10 @@ module alignment_tb;
     cases.push_back(make_case("discards_p513_0_250_100_10", KIND_DISCARDS, 513, 0, 250, 100, 10, 100, 0));
     cases.push_back(make_case("discards_p1025_241_0_0_241", KIND_DISCARDS, 1025, 241, 0, 0, 241, 100, 0));
     cases.push_back(make_case("missed_p513_0_40_80_120", KIND_MISSED, 513, 0, 40, 80, 120, 100, 0));
+    cases.push_back(make_boundary_case(KIND_AFTER_DISCARD, 0));
+    cases.push_back(make_boundary_case(KIND_AFTER_DISCARD, -1));
+    cases.push_back(make_boundary_case(KIND_AFTER_MISSED, 0));
+    cases.push_back(make_boundary_case(KIND_AFTER_MISSED, -1));
   endfunction
 
   // Every lead from four restart points at each period, then restart points
@@ -870,6 +1096,7 @@ module alignment_tb;
     if (!$value$plusargs("shard=%d", shard)) shard = 0;
     if (!$value$plusargs("shards=%d", shards)) shards = 1;
     if (!$value$plusargs("case=%s", only)) only = "";
+    if (!$value$plusargs("boundary_shift=%d", boundary_shift)) boundary_shift = 0;
     if (suite == "ci") ci_cases();
     else if (suite == "sweep") sweep_cases();
     else report_error($sformatf("unknown suite %s", suite));
@@ -885,6 +1112,8 @@ module alignment_tb;
         KIND_RESTART: run_restart(cases[i]);
         KIND_DISCARDS: run_discards(cases[i]);
         KIND_MISSED: run_missed(cases[i]);
+        KIND_AFTER_DISCARD: run_discard_boundary(cases[i]);
+        KIND_AFTER_MISSED: run_missed_boundary(cases[i]);
       endcase
     end
     if (selected == 0) report_error("no case selected");

@@ -321,12 +321,11 @@ register addresses, the ports and ``crosstalk_freeze`` held up.
        routes to lanes 0 and 2 are as long as the ADC route to lane 1 (177
        ps).
      - minor
-     - Measured in the routed top at SS: 36 to 230 ps, the longest to
-       u_lane2 from the inner corner, 80 ps over the assumption. The final
-       lane's own path from the port takes about 100 ps of its 371, so flat
-       timing keeps +65.6 ps on it. The lane's budgets are the frozen
-       contract and stay; doc/integration.rst gives the measured wires.
-     - flat timing of the final revision (run 10)
+     - The lane's budgets are the frozen contract and stay. The base top's
+       layout holds each upstream wire to the 150 ps that they leave it
+       (``constraints/chautauqua.layout.sdc``), and its wires measure 37 to
+       94 ps at SS. doc/integration.rst gives the measured wires.
+     - flat timing of the final revision (runs 10, 33)
 
 Later work that changes the architecture gets the same review before its
 design work starts.

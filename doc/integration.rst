@@ -38,6 +38,28 @@ Clocks and resets
 - Both resets are synchronous and active low. The chip must release each on
   its own clock. ``core_rst_n`` can be as short as one core cycle.
 
+The hand-off Liberty models only the port arcs, so chip timing cannot see the
+paths between the two clock domains. The chip must balance the two clock pins
+within the skew below, which is the worst setup and hold slack of those paths
+each way at SS, TT and FF in the routed layout, with the constraints'
+uncertainty (28 ps for setup, 10 ps for hold) already taken (``make
+crossing-skew``, ``crossing-skew-final`` and ``crossing-skew-1125``, run 33).
+Both limits are hold at FF: a late ``cfg_clk`` meets the AXI4-Lite read data
+registers, an early one the register-bus master's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``cfg_clk`` after ``core_clk`` at the pins, at most
+     - ``cfg_clk`` before ``core_clk`` at the pins, at most
+   * - 1.0.1, base and final revisions (1.0625 GHz)
+     - 28.9 ps
+     - 56.0 ps
+   * - 1.4 (1.125 GHz)
+     - 30.2 ps
+     - 52.9 ps
+
 Revisions
 ---------
 
@@ -89,23 +111,23 @@ timing across all levels checks the real paths.
    * - Partition port
      - Outside delay
      - Assumes of the top
-     - Measured at SS in the routed top
+     - Measured at SS in release 1.0.1's routed top (run 33)
    * - Lane ADC inputs
      - 380 ps + 300 ps of top wiring
      - pairs 1 and 3 follow the row channel
-     - 31 to 157 ps of wire (pair 3 the longest)
+     - 31 to 257 ps of wire (pair 3 the longest)
    * - Lane upstream symbols
      - 420 ps + 150 ps of top wiring
      - the notch pins near their lane
-     - 36 to 230 ps: pair 2 enters at the inner corner and runs to u_lane2's
-       east face, 80 ps over the assumption; flat timing keeps +65.6 ps in the
-       base revision and +5.6 ps in the final one, whose lane takes most of
-       its 371 ps from the pin to the port register
+     - 37 to 94 ps (pair 2 the longest, from the notch's inner corner to
+       u_lane2's east face). The top's layout holds each of these wires to
+       150 ps (``constraints/chautauqua.layout.sdc``), because the base lane
+       leaves them unread. The top's timing with the final lane's view keeps
+       +152.9 ps at u_lane2
    * - Every port between partitions or to the top's logic
      - 75% of the period
      - 50% of the period for the wire between two port registers
-     - flat setup +9.8 ps (base); in the final revision the worst flat path
-       is the upstream one above
+     - flat setup +9.8 ps (base) and +14.2 ps (final)
 
 Layers and power
 ----------------
@@ -214,9 +236,9 @@ Budgets from measured wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.0's lane budgets assumed 300 ps of top wire to an ADC port and
-150 ps to an upstream port. In its routed top the wires measure 31 to 157 ps
-to the ADC ports (pair 3 the longest) and 36 to 230 ps to the upstream ports
-(pair 2 the longest, from the notch's inner corner). The upstream assumption
+150 ps to an upstream port. In release 1.0's routed top (run 13) the wires
+measured 31 to 157 ps to the ADC ports (pair 3 the longest) and 36 to 230 ps
+to the upstream ports (pair 2 the longest, from the notch's inner corner). The upstream assumption
 was therefore short by 80 ps on ``u_lane2``, whose own run did not cover its
 worst instance. In the grade every ADC and upstream port of the lane gets the
 outside delay plus the longest measured wire plus 20%, so the lane keeps

@@ -334,6 +334,16 @@ and detailed route. Area is the placed cell area of the level's own cells.
      - drc passes
      - 3,181 (lane, with SRAM and spares), 6,156 (crosstalk), 863 (top, own logic)
 
+   * - 33
+     - chautauqua, chautauqua-final, chautauqua-1125
+     - whole sign-off and release bars (1.0.1), whole sign-off (grade), top laid out again with the alignment search mended
+     - +52.5, +39.5, +74.1 (own); +9.8, +14.2, +20.0 (flat)
+     - 0
+     - +11.6, +11.6, +12.1 (own); +10.4, +10.4, +11.8 (flat)
+     - 0, 0, 0
+     - drc passes
+     - 759 (top, release 1.0.1), 812 (top, grade)
+
 Records:
 
 - ``01-first-synthesis.rst``: cell counts and the choice of 20 FFE taps.
@@ -401,3 +411,7 @@ Records:
 - ``32-release-1.4.rst``: release 1.4's levers with their estimates and
   measured shares, its clean sign-off build, the traffic breakdown beside
   release 1.3's, the whole-run power, and what limits the next cut.
+- ``33-alignment-search.rst``: the alignment search mended, its bench, release
+  1.0.1 of both revisions with the top laid out again and its upstream wires
+  held, the grade's top on the mended RTL, the write-data allowances and the
+  skew between the clock pins.

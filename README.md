@@ -16,7 +16,7 @@ on the workload to 81% of release 1.2's with clock gates on its delay lines
 and pipeline stages, and release 1.4 cuts it further while every ADC word
 arrives, in the receiver's mission mode.
 
-![Routed top, run 09](doc/chautauqua.png)
+![Routed top, run 33](doc/chautauqua.png)
 
 The specification is [doc/specification.rst](doc/specification.rst), the
 ports and registers are in [doc/interface.rst](doc/interface.rst), the design
@@ -36,7 +36,20 @@ again, in the same outline and with the same pins, the crosstalk partition is
 the base revision's, and the top is the base top's routed database linked to
 the new lane.
 
-- **Release 1.0 is closed. It is the build of commit 97c26c6.** One
+- **Release 1.0.1 is closed. It is the build of commit ec80fbb.** It is
+  release 1.0 with the top's alignment search mended (a fill of 16 cycles,
+  so that the search after a discard sees the late lanes' next marker
+  whole, and `ALIGN_STATUS` counting a search from its flush cycle; review
+  case S3) and the base top laid out again, its upstream wires held to the
+  lane's 150 ps. The partitions are release 1.0's, with run 13's figures.
+  One `make signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS at `lane`,
+  `crosstalk`, `chautauqua`, `lane-final` and `chautauqua-final` (run 33).
+  The release bars (`make release`) pass at all five levels on the same
+  build (run 33). The alignment bench (`make alignment-test`) fails on
+  release 1.0's RTL and passes on this one. The hand-off views were not
+  written again for it (`make handoff`).
+- **Release 1.0 is superseded by release 1.0.1.** It carries the two faults of the alignment
+  search that release 1.0.1 mends. It is the build of commit 97c26c6. One
   `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of that commit
   (empty build folder, limits copied afresh) built both revisions, ran the
   own checks and gave SIGNOFF PASS at `lane`, `crosstalk`, `chautauqua`,
@@ -73,7 +86,10 @@ the new lane.
   reads SIGNOFF PASS at `crosstalk-1125` and SIGNOFF OPEN at `lane-1125`
   and `chautauqua-1125` (the lane's mutants, which the top's levels check
   carries). Every other target of release 1.3 holds at every level and
-  flat, with flat setup down to +1.8 ps.
+  flat. Its top was laid out again with the alignment search mended (run
+  33): the partitions keep run 32's figures, and the top's own setup is
+  +74.1 ps, flat setup +20.0 ps, and logic power in traffic 69.15 mW; the
+  levels read as above. The top's column figures below are run 33's.
   Open, each in `signoff/pending` or below:
   - Logic power in traffic is 69.21 mW, 91.5% of release 1.3's (goal at
     most 90%, 68.05 mW), after three attempts (the gates, the ring, the
@@ -122,39 +138,41 @@ cases drive every echo tap to both rails. Run 15 repeated the final levels'
 bench, coverage and mutant checks on the layouts of run 13; their other checks
 are run 13's. Run 23 is release 1.0's `make signoff` on a clean checkout of
 a5c6ae8. The commits of runs 16 to 22 are given in the release history. Runs 29 and 30 were made on a rebuild of b57c947 with the traffic window added to its configurations, run 31 on layouts of release 1.3's RTL with release 1.4's clock trees (commit 7de4a92 of the tree work, whose changes are 48121f3 to 7d3e3ac here), and run 32 on the clean build of 7d3e3ac.
-The picture above is `make pictures`' drawing of the routed base top (run 09,
-identical in run 13); the routed lanes and the crosstalk partition are beside
+Run 33 is release 1.0.1's `make signoff` and release bars and the grade's
+`make signoff-1125` on the build of ec80fbb.
+The picture above is `make pictures`' drawing of release 1.0.1's routed
+base top (run 33); the routed lanes and the crosstalk partition are beside
 the run records.
 
-| Target (specification) | Limit | Base revision | Final revision | Release 1.4, 1,125 MHz (run 32) | Run (release 1.0) |
+| Target (specification) | Limit | Base revision (1.0.1) | Final revision (1.0.1) | Release 1.4, 1,125 MHz (runs 32, 33) | Run (release 1.0.1) |
 |---|---|---|---|---|---|
-| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +101.7 ps; flat +9.8 ps | lane +11.5 ps, top's own +14.1 ps (the E9 path through the lane's view); flat +5.6 ps | lane +3.4 ps, crosstalk +3.1 ps, top's own +20.8 ps; flat +1.8 ps at `u_lane3`'s ADC port registers (32) | 13 |
-| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +13.7 ps; flat +13.7 ps | lane +12.3 ps, top's own +13.7 ps; flat +13.7 ps | lane +13.6 ps, crosstalk +5.5 ps, top's own +12.5 ps; flat +12.8 ps (32) | 13 |
+| `core_clk` setup at SS 0.63 V 100 C, 5% OCV, 28 ps uncertainty | slack >= 0 | lane +23.9 ps, crosstalk +13.8 ps, top's own +52.5 ps; flat +9.8 ps | lane +11.5 ps, top's own +39.5 ps; flat +14.2 ps | lane +3.4 ps, crosstalk +3.1 ps (32), top's own +74.1 ps; flat +20.0 ps (33) | 13, 33 |
+| Hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | lane +7.4 ps, crosstalk +3.2 ps, top's own +11.6 ps; flat +10.4 ps | lane +12.3 ps, top's own +11.6 ps; flat +10.4 ps | lane +13.6 ps, crosstalk +5.5 ps (32), top's own +12.1 ps; flat +11.8 ps (33) | 13, 33 |
 | Scan shift at 100 MHz (mode `shift`) | slack >= 0 | setup +2.29 ns or more, hold as in `func` | setup +2.28 ns or more | setup +2.28 ns or more (32) | 13 |
-| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 24.3 ps | met; lane port skew 7.3 ps | met at every level; narrowest window of setup and hold 18.5 ps (lane) and 12.2 ps (crosstalk, under the 15 ps goal of release 1.4); port skew 19.6 and 4.9 ps; LMS accumulators +31.5 ps (lane) and +32.3 ps (crosstalk) or more in the partitions' runs (32) | 13 |
-| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (32) | 13 |
+| Port budgets (ADC 380, upstream 420, decoder 470, AXI 1,030 ps) | met, from the mean clock arrival | met at every level; port skew 5.2, 4.6, 17.7 ps | met; lane port skew 7.3 ps; upstream wires 37 to 94 ps against the lane's 150 ps | met at every level; narrowest window of setup and hold 18.5 ps (lane) and 12.2 ps (crosstalk, under the 15 ps goal of release 1.4); port skew 19.6 and 4.9 ps; LMS accumulators +31.5 ps (lane) and +32.3 ps (crosstalk) or more in the partitions' runs (32) | 13, 33 |
+| Throughput | 1.0 symbol per pair per cycle | 1.0 (workload run) | 1.0 (echo_workload run, canceller on) | 1.0 (echo_workload run, canceller on) (32) | 13, 33 |
 | DFE tap 1 in one cycle | one-cycle loop | loop register to register +389.2 ps at SS | +341.6 ps | +334.4 ps (32) | 13 |
 | Crosstalk adaptation | <= 6 core cycles, ports included | 3 cycles, counted in the netlists | 3 cycles | 3 cycles (32) | 13 |
 | Lane utilization | 54% at the start (final revision) | 50.5% at the floorplan | 54.9% at the floorplan; 63.4% placed | 56.9% at the floorplan (target 54% within 3 points); 64.4% placed (32) | 12, 13 |
 | Crosstalk utilization | 50% | 49.7% at the floorplan | the base partition | 51.7% at the floorplan (target 50% within 3 points) (32) | 13 |
 | Channels between partitions | <= 12 um | 10.8 um | the same | 10.82 um (32) | 13 |
 | Routing layers | partitions M1-M6, top M1-M7 | held by the flow and sign-off's routing check | the same | the same (32) | 13 |
-| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 12.0% | lane 23.9%, top 12.0% | lane 23.4%, crosstalk 33.6%, top 16.3% (32) | 13 |
+| SLVT share, routed | <= 35% of cells at every level | lane 15.1%, crosstalk 24.8%, top 17.8% | lane 23.9%, top 17.8% | lane 23.4%, crosstalk 33.6% (32), top 13.4% (33) | 13, 33 |
 | Static IR drop | 3% per rail, 2% in a partition and 1% at the top | lane 0.65%, crosstalk 0.14%, top 0.39%; worst rail sum 1.02% | lane 0.65%; top 0.36%; worst rail sum 0.99% | lane 0.69%, crosstalk 0.20%, top 0.48%; worst rail sum 1.14% (lane VSS), at traffic power (32) | 13 |
-| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,121 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 22,397, crosstalk 47,839, top 7,575 placed (32) | 13 |
-| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | no edge over its adjusted capacity at any level (32) | 12, 13 |
+| Cells | about 21,000 a final lane, 20,000 crosstalk, 9,000 top | lane 18,681, crosstalk 44,194, top 6,538 own (placed) | lane 20,488 (goal 18,900 to 23,100) | lane 22,397, crosstalk 47,839 (32), top 6,898 placed (33) | 13, 33 |
+| Global route | no overflow | top 0; crosstalk one edge one track over, lane 0 | lane 12 edges one track over (free tracks); top 0 (base routes) | no edge over its adjusted capacity at any level (32) | 12, 13, 33 |
 | Spare cells (release 1.2) | every cell within 20 um of a complete cluster | none | none | every cell within 20 um; spare flops on free-running leaves; every `cfg_clk` register within 20 um of a `cfg_clk` spare flop (32) | - |
-| Logic power in traffic at TT (release 1.4) | at most 90% of release 1.3's 75.61 mW, both from sign-off runs in the traffic window | - | - | 69.21 mW, 91.5% of release 1.3's (open, three attempts) (30, 32) | - |
+| Logic power in traffic at TT (release 1.4) | at most 90% of release 1.3's 75.61 mW, both from sign-off runs in the traffic window | - | - | 69.21 mW, 91.5% of release 1.3's (open, three attempts) (30, 32); 69.15 mW with run 33's top | - |
 | Logic power over the whole run (release 1.4) | no higher than release 1.3's 36.13 mW | - | - | 34.12 mW (32) | - |
-| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lines 100%, branches 99.5%, 98.7%, 99.7% (32) | 13, 15 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18, top 29/18 (run 15); every survivor shown equivalent | lane 25/18 (open, two power-only survivors), crosstalk 26/14, top 28/14 (32) | 12, 13, 15 |
-| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (32) | 13 |
-| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through in simulation (32) | 13 |
-| Reset | no control output unknown after reset | none at any level | none | none at any level (32) | 13 |
-| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's outline, pins and pin order at every level, 0 changes (32) | 13 |
-| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (32) | 13 |
-| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | OPEN (lane mutants), PASS, OPEN (its lanes' run is open) (32) | 13 |
-| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | not run: an open item fails the release bars | 14 |
+| Coverage | 90% of lines and branches | 100% of lines, 96.0 to 99.3% of branches | lane 100% / 99.4%; top 100% / 99.7% | lines 100%, branches 99.5%, 98.7%, 99.7% (32) | 13, 15, 33 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 26/19, crosstalk 26/20, top 29/17 | lane 27/18 (run 15), top 29/18; every survivor shown equivalent | lane 25/18 (open, two power-only survivors), crosstalk 26/14, top 28/14 (32) | 12, 13, 15, 33 |
+| Equivalence | final netlist equal to the RTL | proved at every level | proved | proved at every level (32) | 13, 33 |
+| Scan | 22 chains, one clock each | every chain shifts through in simulation | the same, with the final lane's chains | 22 chains shift through in simulation (32) | 13, 33 |
+| Reset | no control output unknown after reset | none at any level | none | none at any level (32) | 13, 33 |
+| Outline and pins | fixed at RTL freeze | die-area goal at every level | lane pins and outline frozen (0 changes); top's netlist, tree, placement, pins and outline frozen (0 changes) | release 1.0's outline, pins and pin order at every level, 0 changes (32) | 13, 33 |
+| DRC, LVS | no error class beyond a stock block's | pass at every level (sampled DRC windows) | pass | pass at every level (32) | 13, 33 |
+| Sign-off | SIGNOFF PASS at every level | PASS, PASS, PASS | PASS, PASS | OPEN (lane mutants), PASS, OPEN (its lanes' run is open) (32) | 33 |
+| Release | `--release` bars at every level | PASS, PASS, PASS | PASS, PASS | not run: an open item fails the release bars | 33 |
 
 Open items, and what was noticed and left alone:
 
@@ -209,13 +227,24 @@ Open items, and what was noticed and left alone:
   in release 1.4 the lane's own run keeps +31.5 ps there and flat timing
   +1.8 ps at its worst, on a port path. One more LMS stage is the fix held in reserve; no
   run called for it (runs 17, 22, 26).
-- The upstream wire to `u_lane2` is 230 ps against the 150 ps that the lane's
-  budget assumes (E9, doc/integration.rst). Flat timing kept +65.6 ps on that
-  path with run 10's final lane; with the 12-tap lane it is the worst flat
-  setup path of the final revision, at +5.6 ps.
-- For more margin on the upstream path we would place the final lane's
-  upstream port registers next to their pins, which its budget does not
-  require; the budgets stay those of the base lane.
+- The base lane leaves `upstream_symbol` unread, so only the base top's
+  layout constraints (`constraints/chautauqua.layout.sdc`) hold its upstream
+  wires to the lane's 150 ps; the sign-off constraints have no check there.
+  Without that file the new top routed `u_lane2`'s wire in 241 ps and the
+  final revision's flat setup fell to -15.5 ps (run 33). With it the wires
+  measure 37 to 94 ps. Pair 3's ADC wire grew from 157 to 257 ps in the same
+  layout, within the lane's 300 ps, and is the final top's worst own path
+  (+39.5 ps).
+- The reference model still starts a search after a discard or a missed
+  marker 30 words after the deciding word, as `tests/cases/format.rst`
+  states, while the top now starts it at 21 and 24 words. The case generator
+  keeps every marker 24 words before and 31 after that point, so no case
+  depends on the difference, but the model cannot generate the case of
+  review S3. The alignment bench at the chip's ports covers it instead
+  (run 33).
+- The alignment bench runs in the simulator only; it has not been run in
+  Verilator, which runs the sign-off bench. Its expected leads in the
+  boundary cases come from the bench's own model of the search.
 - The crosstalk partition's hold margin fell from +6.0 to +3.2 ps and the
   top's own from +15.6 to +13.7 ps when the corner fix moved the crosstalk
   register pins, while their setup margins grew by 4.7 and 39 ps. Tries to
@@ -259,7 +288,9 @@ to a cache folder.
 | `make 1125-traffic-span`, `make 1125-traffic-window`, `make 1125-traffic-window-test` | the traffic window read from the workload's bench run and checked against the grade configurations, the valid duty inside it on each level's sign-off activity (at least 0.99), and the check on a written run and a window from zero, which must fail |
 | `make 1125-power-whole`, `make 1125-held-values` | the whole-run configurations' `--only power` runs in `build/power-whole` and the logic power summed from them; the held-value, ring and carry reach assertions shown failing on mutants (part of `make 1125-checks`) |
 | `make 1125-spares`, `make 1125-negative-rail`, `make 1125-gate-enable-timing` | the spares' reach, counts and lists at every level (with a lane missing a cluster and a spare flop moved behind a clock gate, which must fail), the negative-rail constant mutants, and every clock gate's enable slack at SS, all part of `make 1125-checks` |
-| `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of release 1.3's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
+| `make metal METAL_CHANGE=NAME`, `make metal-signoff METAL_CHANGE=NAME` | a metal-only change of the grade's lane from `eco/NAME.patch` and `eco/NAME.change`, and its sign-off (doc/integration.rst, "Metal-only changes"); `NAME=rehearsal` is the worked example |
+| `make alignment-test`, `-final`, `-1125`; `make alignment-sweep` (and `-final`, `-1125`) | the alignment bench at the chip's ports on each build's RTL (24 directed cases, part of `make ci`), and its sweep of every lead at periods 512 to 516 and 1024 |
+| `make crossing-skew`, `-final`, `-1125` | the paths between `core_clk` and `cfg_clk` at every corner of a routed top, and the skew between the two pins that they tolerate |
 | `make all` | synthesis, floorplan and placement of every level, placed DEFs and the placed picture |
 | `make place-lane` | one level through placement (also `synth-`, `floorplan-`, `check-`, `equivalence-`, `def-`, and `cts-`, `route-`, `gds-`, `views-` for a partition) |
 | `make loop-timing`, `make cell-breakdown`, `make pictures` | the DFE loop's slack, the cells by unit, the routed pictures |

@@ -272,7 +272,7 @@ to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the speed grade's lock and design checks and its bench at `lane-1125` and `crosstalk-1125`, the grade's lane through placement with the spares' reach, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level, and the power breakdown's test |
+| `make ci` | the test command (about 25 minutes): sign-off's lock, design, bench, mutant and coverage checks at every level, the final revision's lock, design and bench checks, the speed grade's lock and design checks and its bench at `lane-1125` and `crosstalk-1125`, the grade's lane through placement with the spares' reach, the lane through placement with its floorplan check and an equivalence proof of its placed netlist, and the early timing checks at every level, the power breakdown's test, and the alignment bench on the base, final and grade trees |
 | `make signoff` | both revisions: every level to GDS and views, the own checks, flat timing, the loop timing, a whole sign-off run of each level (partitions first), and the summed drop and SLVT shares; `SIGNOFF_FLAGS=--record` records the runs' figures |
 | `make signoff-base`, `make signoff-final` | one revision of the above |
 | `make final` | the final revision: the patched tree, the final lane, and the top linked to it with its views and flat timing |

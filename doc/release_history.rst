@@ -8,7 +8,8 @@ The speed grade is the final revision laid out again at every level for a
 signoff-1125`` into ``build/1125/``. Release 1.1 was its first layout, and
 release 1.2 added spare cells at every level and closed the bench's gaps.
 Release 1.3 cut the grade's logic power on the workload with clock gates.
-All three are closed. The grade's configurations now build release 1.4, so
+All three are closed. All three carry the two faults of the alignment
+search that release 1.0.1 mends. The grade's configurations now build release 1.4, so
 each of these releases is rebuilt from a checkout of its own commit.
 Release 1.0 and release 1.4 are described in the README.
 

@@ -69,10 +69,12 @@ the new lane.
   grade with spare cells at every level and the bench's gaps closed, is the
   build of commit 49f0540 (runs 19 to 22). Each is rebuilt from a checkout
   of its own commit, because the grade's configurations now build release
-  1.3. Their figures, status and open items are in
+  1.4. Their figures, status and open items are in
   [doc/release_history.rst](doc/release_history.rst).
 - **Release 1.3 is closed. It is the build of commit b57c947** (run 26).
-  Its figures, status and open items are in the release history. Rebuilt
+  It carries the two faults of the alignment search that release 1.0.1
+  mends. The grade's build with the mend is release 1.4's, which is not
+  signed off. Its figures, status and open items are in the release history. Rebuilt
   from that commit with the traffic window, its logic power in traffic is
   75.61 mW (run 30).
 - **Release 1.4 is built but not signed off. Its figures come from the
